@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned 50,000 placed cells
+# Planned size: about 100,000 cells at the smallest lane count (13),
+# after the first full-size synthesis corrected the estimate of 50,000
 cells = 100000
 
 [limits]
@@ -86,3 +87,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 6.0
+
+# Outline fixed at RTL freeze: 46% starting utilization at aspect 1.5,
+# die 244.08 x 164.16 um
+[[goal]]
+figure = "die_area_um2"
+min = 40060
+max = 40070
