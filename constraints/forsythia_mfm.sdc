@@ -50,13 +50,13 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # Test pins
+# test_mode is static through every test, so sign-off holds it in both modes. scan_en is a data input
+# that settles within one test-clock cycle, so shift leaves it free and times the shift and capture paths
+# at 5.0 ns. The flow leaves both free, so that shift paths get hold repair.
 if {$hold_test_pins && $timing_mode eq "func"} {
-    # Hold scan_en and test_mode low, because functional timing leaves out the shift path and the synchronizer bypass.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$hold_test_pins && $timing_mode eq "shift"} {
-    # Hold scan_en and test_mode high, because this mode times the chains with the reset synchronizers bypassed.
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -121,15 +121,6 @@ if {!$hold_test_pins} {
     # Leave test_mode untimed in the flow, because it is static through every test. Signoff holds it in both
     # modes, so these paths exist only here.
     set_false_path -from [get_ports test_mode]
-
-    # Give scan_en 5.0 ns in the flow, six core or three AXI4-Lite cycles, because it switches between
-    # shift and capture only at the 5.0 ns test clock. Both multipliers count capture cycles, so the hold
-    # check stays at the launch edge for either clock. Signoff holds scan_en in both modes, so these paths
-    # exist only here.
-    set_multicycle_path -setup -end 6 -from [get_ports scan_en] -to [get_clocks clk]
-    set_multicycle_path -hold -end 5 -from [get_ports scan_en] -to [get_clocks clk]
-    set_multicycle_path -setup -end 3 -from [get_ports scan_en] -to [get_clocks s_axil_aclk]
-    set_multicycle_path -hold -end 2 -from [get_ports scan_en] -to [get_clocks s_axil_aclk]
 }
 
 # Resets
