@@ -22,17 +22,20 @@ KEY_synth := $(call hash,,$(sort $(wildcard rtl/*.sv)) design.json flow/synth.tc
 KEY_floorplan := $(call hash,$(KEY_synth),flow/settings.tcl flow/floorplan.tcl)
 KEY_scan := $(call hash,$(KEY_floorplan),flow/scan_swap.tcl)
 KEY_pdn := $(call hash,$(KEY_scan),flow/pdn.tcl)
-KEY_place := $(call hash,$(KEY_pdn),flow/place.tcl flow/scan_stitch.tcl constraints/forsythia_mfm.sdc)
+KEY_gpl := $(call hash,$(KEY_pdn),flow/global_place.tcl flow/scan_stitch.tcl constraints/forsythia_mfm.sdc)
+KEY_place := $(call hash,$(KEY_gpl),flow/place.tcl)
 KEY_cts := $(call hash,$(KEY_place),flow/cts.tcl)
-KEY_route := $(call hash,$(KEY_cts),flow/route.tcl)
-KEY_finish := $(call hash,$(KEY_route),flow/finish.tcl flow/gds.py)
+KEY_grt := $(call hash,$(KEY_cts),flow/global_route.tcl)
+KEY_route := $(call hash,$(KEY_grt),flow/route.tcl)
+KEY_eco := $(call hash,$(KEY_route),flow/eco.tcl)
+KEY_finish := $(call hash,$(KEY_eco),flow/finish.tcl flow/gds.py)
 KEY_drop := $(call hash,$(KEY_pdn),flow/drop.tcl)
 KEY_views := $(call hash,$(KEY_finish),flow/views.tcl)
 export TRIAL_ORIENT
 TRIAL_NAME := trial$(if $(TRIAL_ORIENT),_$(TRIAL_ORIENT))
 KEY_$(TRIAL_NAME) := $(call hash,$(TRIAL_ORIENT),flow/settings.tcl flow/trial_sram.tcl flow/pdn.tcl)
 
-STAGES := synth floorplan scan pdn place cts route finish
+STAGES := synth floorplan scan pdn gpl place cts grt route eco finish
 
 .PHONY: all $(STAGES) bumps drop trial views signoff ci model cases images clean FORCE
 all: finish
@@ -64,8 +67,13 @@ $(B)/4_pdn.odb: $(B)/keys/pdn | $(B)/3_scan.odb
 	@echo "make: pdn ($(KEY_pdn))"
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/logs/4_pdn.log | grep --line-buffered -E '^(pdn:|Error|\[ERROR)'
 
+gpl: $(B)/5_global_place.odb
+$(B)/5_global_place.odb: $(B)/keys/gpl | $(B)/4_pdn.odb
+	@echo "make: gpl ($(KEY_gpl))"
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(B)/logs/5_global_place.log | grep --line-buffered -E '^(place:|scan_stitch:|Error|\[ERROR)'
+
 place: $(B)/5_place.odb
-$(B)/5_place.odb: $(B)/keys/place | $(B)/4_pdn.odb
+$(B)/5_place.odb: $(B)/keys/place | $(B)/5_global_place.odb
 	@echo "make: place ($(KEY_place))"
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/logs/5_place.log | grep --line-buffered -E '^(place:|scan_stitch:|Error|\[ERROR)'
 
@@ -74,13 +82,25 @@ $(B)/6_cts.odb: $(B)/keys/cts | $(B)/5_place.odb
 	@echo "make: cts ($(KEY_cts))"
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/logs/6_cts.log | grep --line-buffered -E '^(cts:|Error|\[ERROR)'
 
+grt: $(B)/7_global_route.odb
+$(B)/7_global_route.odb: $(B)/keys/grt | $(B)/6_cts.odb
+	@echo "make: grt ($(KEY_grt))"
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(B)/logs/7_global_route.log | grep --line-buffered -E '^(grt:|Error|\[ERROR)'
+
 route: $(B)/7_route.odb
-$(B)/7_route.odb: $(B)/keys/route | $(B)/6_cts.odb
+$(B)/7_route.odb: $(B)/keys/route | $(B)/7_global_route.odb
 	@echo "make: route ($(KEY_route))"
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/logs/7_route.log | grep --line-buffered -E '^(route:|Error|\[ERROR)'
 
+# Timing ECO on the routed database
+# Its thread count is fixed, so that the repair repeats exactly whatever THREADS the rest of the build uses.
+eco: $(B)/7_eco.odb
+$(B)/7_eco.odb: $(B)/keys/eco | $(B)/7_route.odb
+	@echo "make: eco ($(KEY_eco))"
+	THREADS=4 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/7_eco.log | grep --line-buffered -E '^(eco:|Error|\[ERROR)'
+
 finish: $(B)/final.gds
-$(B)/final.gds: $(B)/keys/finish | $(B)/7_route.odb
+$(B)/final.gds: $(B)/keys/finish | $(B)/7_eco.odb
 	@echo "make: finish ($(KEY_finish))"
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/logs/8_finish.log | grep --line-buffered -E '^(finish:|Error|\[ERROR)'
 	$(KLAYOUT) -r flow/gds.py -rd source=$(B)/8_final.def -rd gds=$@ \

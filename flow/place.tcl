@@ -1,22 +1,13 @@
-# Placement
+# Placement repair and legalization
 
 source flow/settings.tcl
-read_db $build/4_pdn.odb
+read_db $build/5_global_place.odb
 read_libraries
 set_parasitics
 read_sdc $sdc_file
 set_dont_use $dont_use
 set block [ord::get_db_block]
-puts "place: read $build/4_pdn.odb"
-
-# Place globally
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-global_placement -timing_driven -routability_driven -density $place_density
-puts "place: placed globally"
-
-# Stitch the scan chains by location
-source flow/scan_stitch.tcl
+puts "place: read $build/5_global_place.odb"
 
 # Split the tie cells
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
@@ -27,6 +18,7 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_7
 }
 
 # Buffer the ports and repair slew, capacitance and fanout
+set_placement_padding -global -right $cell_padding
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 repair_design

@@ -1,55 +1,26 @@
-# Routing
+# Detailed routing
 
 source flow/settings.tcl
-read_db $build/6_cts.odb
-read_libraries
-set_parasitics
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use
-puts "route: read $build/6_cts.odb"
+read_db $build/7_global_route.odb
+puts "route: read $build/7_global_route.odb"
 
-# Route globally
-# M2 and M3 are derated further than the layers above, because the first detailed route left two thirds
-# of its violations on M2 with nine tenths of the wire on M2 to M4. The placer keeps the flat derating.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-foreach {layer adjustment} {M2 0.55 M3 0.45} {
-  set_global_routing_layer_adjustment $layer $adjustment
+# Check that the global route's guides came with the database
+set guided 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[llength [$net getGuides]] > 0} {
+    incr guided
+  }
 }
-global_route -guide_file $build/route.guide -congestion_report_file $reports/7_congestion.rpt -verbose
-puts "route: routed globally"
-
-# Repair timing on the global routes
-# Repair is off: at 108,000 instances one setup pass ran over 20 minutes without ending its first
-# iteration, so the tree stage's repair stands until an ECO stage after routing.
-set route_repair 0
-estimate_parasitics -global_routing
-if {$route_repair} {
-  global_route -start_incremental
-  repair_design
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_timing -hold -hold_margin 5
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/7_congestion_incremental.rpt
-  check_placement -verbose
-  estimate_parasitics -global_routing
+if {$guided == 0} {
+  error "route: $build/7_global_route.odb holds no route guides"
 }
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-report_worst_slack -max > $reports/7_global_route_timing.txt
-report_worst_slack -min >> $reports/7_global_route_timing.txt
-report_tns >> $reports/7_global_route_timing.txt
-unset_case_analysis [get_ports {scan_en test_mode}]
-puts "route: [exec head -3 $reports/7_global_route_timing.txt]"
-
-write_db $build/7_global_route.odb
+puts "route: $guided nets with guides"
 
 # Route in detail
+# Each pass writes its own violation report, so that the first pass's violations can be mapped.
+set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $reports/7_route_drc.rpt -output_maze $build/logs/7_maze.log \
-  -droute_end_iter 64 -verbose 1
+  -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 

@@ -68,6 +68,8 @@ proc read_libraries {{selected {}}} {
 proc set_parasitics {} {
   global platform
   source $platform/setRC.tcl
+  # Estimate clock wires on M5, where the tree is routed, instead of the platform's 51 ohm/mm average
+  set_wire_rc -clock -layer M5
   # M8 and M9 carry no resistance in the platform, which stops the drop analysis.
   set_layer_rc -layer M8 -resistance 0.01 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 0.01 -capacitance 1e-10
@@ -126,6 +128,15 @@ set sram_power_w 1.5e-3
 
 # Placement
 set place_density 0.60
+# Exclusive regions that hold a unit's cells through global placement, one box {x0 y0 x1 y1} in microns
+# each. The green solver sits in the middle band between the SRAM columns, because left free it is
+# placed on both sides of exposure 1's north SRAM.
+set placement_regions {
+  solver_green {110.00 50.00 166.00 114.00}
+}
+# Pad every cell by one site each side in global placement, and by one site on its right in detailed
+# placement, so that neighbouring M1 pins leave M2 room for their vias
+set cell_padding 1
 set signal_layers M2-M7
 set clock_layers M4-M7
 
