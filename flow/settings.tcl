@@ -128,12 +128,6 @@ set sram_power_w 1.5e-3
 
 # Placement
 set place_density 0.60
-# Exclusive regions that hold a unit's cells through global placement, one box {x0 y0 x1 y1} in microns
-# each. The green solver sits in the middle band between the SRAM columns, because left free it is
-# placed on both sides of exposure 1's north SRAM.
-set placement_regions {
-  solver_green {110.00 50.00 166.00 114.00}
-}
 # Pad every cell by one site each side in global placement, and by one site on its right in detailed
 # placement, so that neighbouring M1 pins leave M2 room for their vias
 set cell_padding 1
