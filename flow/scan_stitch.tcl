@@ -39,6 +39,24 @@ proc scan_clock_root {iterm} {
     error "scan_stitch: clock of [[$iterm getInst] getName] reaches no port"
 }
 
+# Name the clock gate above a clock pin, or return an empty name for a free-running flop
+proc scan_clock_gate {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [scan_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
 proc scan_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -130,6 +148,14 @@ dict for {root flops} $scan_groups {
             }
             lappend ordered {*}[lsort -integer -index 1 [expr {$column % 2 ? "-decreasing" : "-increasing"}] $cell]
         }
+
+        # Keep the flops of one clock gate together
+        # Neighbours in a chain then mostly share a branch of the tree, so fewer shift paths need hold buffers.
+        set by_gate [dict create]
+        foreach flop $ordered {
+            dict lappend by_gate [scan_clock_gate [[lindex $flop 2] findITerm CLK]] $flop
+        }
+        set ordered [concat {*}[dict values $by_gate]]
 
         # Keep a first stage off the end of the chain
         set end [expr {[llength $ordered] - 1}]
