@@ -135,8 +135,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Clock tree
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+# SLVT tree buffers shorten the insertion delay, on which the 5% derate acts.
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 
 # Routing
