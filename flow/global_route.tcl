@@ -21,11 +21,33 @@ foreach {layer adjustment} {M2 0.55 M3 0.45} {
 global_route -guide_file $build/route.guide -congestion_report_file $reports/7_congestion.rpt -verbose
 puts "grt: routed globally"
 
-# Repair timing on the global routes
-# Repair is off: at 108,000 instances one setup pass ran over 20 minutes without ending its first
-# iteration, so the tree stage's repair stands until an ECO stage after routing.
+# Report before repair
 estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_worst_slack -max > $reports/7_global_route_before.txt
+report_worst_slack -min >> $reports/7_global_route_before.txt
+report_tns >> $reports/7_global_route_before.txt
+report_checks -path_delay max -group_path_count 5 >> $reports/7_global_route_before.txt
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "grt: before repair [exec head -3 $reports/7_global_route_before.txt]"
 
+# Repair on the global routes
+# Setup repair works on the worst fifth of the failing endpoints and leaves out gate cloning, to bound
+# its run time. Hold is repaired with a margin for the step from global routes to extracted wires.
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_gate_cloning -skip_last_gasp
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 10
+set_placement_padding -global -right $cell_padding
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_congestion_incremental.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+puts "grt: repaired"
+
+# Report after repair
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_worst_slack -max > $reports/7_global_route_timing.txt
 report_worst_slack -min >> $reports/7_global_route_timing.txt
