@@ -42,7 +42,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10
 set_placement_padding -global -right $cell_padding
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_congestion_incremental.rpt
+global_route -end_incremental -congestion_report_file $reports/7_congestion_incremental.rpt -verbose
 check_placement -verbose
 estimate_parasitics -global_routing
 puts "grt: repaired"

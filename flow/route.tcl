@@ -17,8 +17,10 @@ if {$guided == 0} {
 puts "route: $guided nets with guides"
 
 # Route in detail
-# Each pass writes its own violation report, so that the first pass's violations can be mapped.
+# Each pass writes its own violation report, so that the first pass's violations can be mapped. The
+# router writes none for pass 0 unless its report debug level is raised.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_debug_level DRT report 1
 detailed_route -output_drc $reports/7_route_drc.rpt -output_maze $build/logs/7_maze.log \
   -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
