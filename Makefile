@@ -177,7 +177,7 @@ $(IMAGES:%=$(B)/images/registers_%.png): $(B)/images/registers_%.png:
 # Sign-off
 # The project's own checks follow the command, each reporting its own result. They run whatever the
 # command's verdict, and the target fails if either part does.
-PROJECT_CHECKS := $(MAKE) -k check_floorplan scan_shift xcheck check_targets
+PROJECT_CHECKS := $(MAKE) -k check_floorplan scan_shift xcheck check_targets clock_report
 signoff: finish
 	status=0; signoff run signoff/forsythia_mfm.toml || status=$$?; \
 	$(PROJECT_CHECKS) || status=1; exit $$status
@@ -185,7 +185,7 @@ signoff: finish
 # Own checks
 # Each ends on its own PASS or FAIL line. The floorplan check runs inside openroad, so its time limit and
 # a crash are reported here.
-.PHONY: check_floorplan scan_shift xcheck check_targets
+.PHONY: check_floorplan scan_shift xcheck check_targets clock_report
 check_floorplan:
 	timeout 1800 $(OPENROAD) scripts/check_floorplan.tcl || { status=$$?; case $$status in \
 	  1) ;; \
@@ -201,6 +201,10 @@ xcheck:
 
 check_targets:
 	scripts/check_targets.sh $(B)/8_final.odb $(B)/final.v
+
+# Without signoff's parasitics the report estimates them, and says so.
+clock_report:
+	scripts/clock_report.sh $(B)/8_final.odb $(wildcard build/signoff/forsythia_mfm/parasitics)
 
 # CI
 ci:
