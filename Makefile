@@ -174,6 +174,18 @@ $(IMAGES:%=$(B)/images/registers_%.png): $(B)/images/registers_%.png:
 	MAP_DB=$(IMAGE_DB_$*) MAP_CELLS=$(@:.png=.txt) $(OPENROAD) scripts/module_map.tcl | grep '^module_map:'
 	scripts/module_map.py $(@:.png=.txt) $@
 
+# Routing demand from global routing, and the detailed router's violations by pass
+# The demand dump is checked against the global router's own final report when its log is there.
+$(B)/images/route_demand.png:
+	@mkdir -p $(@D)
+	test -f $(B)/7_global_route.odb
+	DEMAND_DB=$(B)/7_global_route.odb DEMAND_CSV=$(@:.png=.csv) DEMAND_LOG=$(wildcard $(B)/logs/7_global_route.log) \
+	  $(OPENROAD) scripts/route_demand.tcl | grep '^route_demand:'
+	scripts/route_demand.py $(@:.png=.csv) $@ $(@:.png=.txt) $(wildcard $(B)/logs/7_global_route.log)
+
+$(B)/images/route_violations.png: $(B)/images/route_demand.png
+	scripts/route_violations.py $(<:.png=.csv) $@ $(@:.png=.txt) $(wildcard $(B)/reports/7_route_drc.rpt-*.rpt)
+
 # Sign-off
 # The project's own checks follow the command, each reporting its own result. They run whatever the
 # command's verdict, and the target fails if either part does.
