@@ -212,7 +212,7 @@ xcheck:
 	scripts/xcheck.sh $(B)/final.v
 
 check_targets:
-	scripts/check_targets.sh $(B)/8_final.odb $(B)/final.v
+	scripts/check_targets.sh $(B)/8_final.odb $(B)/final.v build/signoff/forsythia_mfm/parasitics/TT.spef
 
 # Without signoff's parasitics the report estimates them, and says so.
 clock_report:

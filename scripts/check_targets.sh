@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # Cell and power targets
 
-# Run from the repository root: scripts/check_targets.sh [DATABASE.odb [NETLIST.v]]
-# The netlist must be the one the database writes, so that the activity names its cell pins.
+# Run from the repository root: scripts/check_targets.sh [DATABASE.odb [NETLIST.v [PARASITICS.spef]]]
+# The netlist must be the one the database writes, so that the activity names its cell pins. The parasitics
+# are those that signoff extracts from the same database at the corner of its power check (typical).
 set -uo pipefail
 design=${1:-build/flow/8_final.odb}
 netlist=${2:-build/flow/final.v}
+parasitics=${3:-build/signoff/forsythia_mfm/parasitics/TT.spef}
 work=${TARGETS_DIR:-build/checks/targets}
 time_limit=${TARGETS_TIME_LIMIT:-5400}
 threads=${THREADS:-4}
@@ -35,9 +37,17 @@ figure() {
 for tool in openroad yosys verilator make g++ timeout; do
   command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
-for file in "$design" "$netlist" tb/forsythia_mfm_tb.sv tests/cases/workload/stimulus.hex; do
+for file in "$design" "$netlist" "$parasitics" tb/forsythia_mfm_tb.sv tests/cases/workload/stimulus.hex; do
   [ -f "$file" ] || fail "$file is missing"
+  [ -r "$file" ] || fail "$file cannot be read"
 done
+
+# Check that the parasitics were extracted from this database
+# A SPEF left from an earlier build would be read without complaint wherever the net names still match.
+spef_design=$(head -c 4096 "$parasitics" | sed -n 's/^\*DESIGN[[:space:]]*"\{0,1\}\([^"[:space:]]*\).*/\1/p' | head -1)
+[ "$spef_design" = forsythia_mfm ] || fail "$parasitics is no SPEF of forsythia_mfm, its *DESIGN line names '$spef_design'"
+[ "$parasitics" -nt "$design" ] || fail "$parasitics is older than $design, so it was not extracted from it"
+
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot make $work"
 
@@ -50,6 +60,21 @@ grep -E '^(check_targets|PASS|FAIL)' "$work/cells.log"
 slvt=$(grep -E '^(PASS|FAIL) slvt_share:' "$work/cells.log")
 utilization=$(grep -E '^check_targets: utilization ' "$work/cells.log")
 [ -n "$slvt" ] && [ -n "$utilization" ] || fail "the cell count gave no SLVT share or utilization, see $work/cells.log"
+
+# Read the parasitics ahead of the simulation
+# A SPEF that fails here would otherwise be found only after the bench has been built and run.
+step "reading the parasitics of $parasitics"
+TARGETS_DESIGN=$design TARGETS_WORK=$work TARGETS_PHASE=parasitics TARGETS_SPEF=$parasitics timeout "$time_limit" \
+  openroad -no_init -no_splash -exit scripts/check_targets.tcl > "$work/parasitics.log" 2>&1 \
+  || stopped $? "the parasitics check" "$work/parasitics.log"
+grep -E '^(check_targets|PASS|FAIL)' "$work/parasitics.log"
+refused=$(grep -E '^FAIL idle_power_ratio:' "$work/parasitics.log")
+if [ -n "$refused" ]; then
+  [[ $slvt == PASS* ]] || fail "${slvt#FAIL } and ${refused#FAIL }"
+  fail "${refused#FAIL }"
+fi
+grep -q '^check_targets: every loaded net annotated' "$work/parasitics.log" \
+  || fail "the parasitics check gave no result, see $work/parasitics.log"
 
 # Build the bench on the netlist
 step "writing cell models"
@@ -90,11 +115,12 @@ done
 ls -l "$work/load.vcd" "$work/idle.vcd" | awk '{printf "check_targets: %s, %.0f MB\n", $NF, $5 / 1e6}'
 
 # Report the power of each window
-step "reporting power"
-TARGETS_DESIGN=$design TARGETS_WORK=$work TARGETS_PHASE=power timeout "$time_limit" \
+step "reporting power with the parasitics of $parasitics"
+TARGETS_DESIGN=$design TARGETS_WORK=$work TARGETS_PHASE=power TARGETS_SPEF=$parasitics timeout "$time_limit" \
   openroad -no_init -no_splash -exit scripts/check_targets.tcl > "$work/power.log" 2>&1 \
   || stopped $? "the power report" "$work/power.log"
 grep -E '^(check_targets|PASS|FAIL)' "$work/power.log"
+[ -f "$work/power_groups.txt" ] && sed 's/^/check_targets:   /' "$work/power_groups.txt"
 ratio=$(grep -E '^(PASS|FAIL) idle_power_ratio:' "$work/power.log")
 [ -n "$ratio" ] || fail "the power report gave no ratio, see $work/power.log"
 

@@ -76,15 +76,92 @@ if {$phase eq "cells"} {
   exit
 }
 
-# Load the power corner, the estimated parasitics and the constraints
+# Load the power corner, the constraints and the extracted parasitics
+# The SPEF goes in after the constraints, because a port load set after it is timed wrongly until the SPEF
+# is read again.
 read_libraries $power_corner
-set_parasitics
-estimate_parasitics -placement
 set clock_loads [llength [[[$block findBTerm clk] getNet] getITerms]]
 set ::clock_tree_built [expr {$clock_loads <= 64}]
-puts "check_targets: $power_corner corner, parasitics estimated from placement, clk port drives $clock_loads pins,\
-  clock tree [expr {$::clock_tree_built ? "built" : "not built, clocks ideal"}]"
 read_sdc $sdc_file
+set spef $::env(TARGETS_SPEF)
+set start [clock seconds]
+sta::redirect_string_begin
+set failed [catch {read_spef $spef} message]
+set spef_log [sta::redirect_string_end]
+if {$failed} {
+  regexp -line {^.*ERROR.*$} $spef_log message
+  check idle_power_ratio 0 "read_spef stopped on $spef: [string trim $message]"
+  exit
+}
+set foreign [regexp -all -line {^.*not found.*$} $spef_log]
+if {$foreign > 0} {
+  regexp -line {^.*not found.*$} $spef_log first
+  check idle_power_ratio 0 "$spef names $foreign objects that $design lacks, such as: [string trim $first]"
+  exit
+}
+puts "check_targets: $power_corner corner, parasitics from $spef in [expr {[clock seconds] - $start}] s,\
+  clk port drives $clock_loads pins, clock tree [expr {$::clock_tree_built ? "built" : "not built, clocks ideal"}]"
+
+# Check that every loaded net has parasitics
+# Unread inputs and buffers left without a load have no wire, so only a driver with a load counts.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  check idle_power_ratio 0 "report_parasitic_annotation gave no count: [string trim $annotation]"
+  exit
+}
+if {$unannotated > 1000} {
+  check idle_power_ratio 0 "$unannotated drivers without parasitics in $spef"
+  exit
+}
+set loaded {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    check idle_power_ratio 0 "report_parasitic_annotation names $name, which is neither pin nor port"
+    exit
+  }
+
+  # Count a driver whose net cannot be found as loaded
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+      || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+    lappend loaded $name
+  }
+}
+if {[llength $loaded] > 0 || $partial > 0} {
+  check idle_power_ratio 0 "[llength $loaded] loaded nets without parasitics (such as [lindex $loaded 0])\
+    and $partial partly annotated in $spef"
+  exit
+}
+puts "check_targets: every loaded net annotated, $unannotated drivers without a load or wire"
+if {$phase eq "parasitics"} {
+  exit
+}
+
+# Find the clock gates
+# A gate whose outputs all carry a clock falls in the Clock group of report_power.
+set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+set gates_in_clock 0
+foreach gate $gates {
+  set in_clock 1
+  foreach pin [get_pins -of_objects $gate -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]] == 0} {
+      set in_clock 0
+    }
+  }
+  incr gates_in_clock $in_clock
+}
+puts "check_targets: [llength $gates] clock gates, $gates_in_clock of them in the Clock group"
 
 # Report the standard-cell power of each window
 # The macros' power is the Macro group, which must hold the SRAMs.
@@ -131,11 +208,29 @@ foreach window {load idle} {
     check idle_power_ratio 0 "$report puts no power in the Macro group, where the $macros SRAMs belong"
     exit
   }
+
+  # Sum the clock gates
+  set power($window,gates) 0.0
+  foreach gate $gates {
+    set power($window,gates) [expr {$power($window,gates) + [lindex [sta::instance_power $gate $scene] 3]}]
+  }
   set cell_power($window) [expr {$power($window,Total) - $power($window,Macro) - $power($window,Pad)}]
-  puts [format "check_targets: %s window: standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f),\
-    SRAMs %.3f mW" $window [expr {1e3 * $cell_power($window)}] [expr {1e3 * $power($window,Sequential)}] \
-    [expr {1e3 * $power($window,Combinational)}] [expr {1e3 * $power($window,Clock)}] [expr {1e3 * $power($window,Macro)}]]
+  puts [format "check_targets: %s window: standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f,\
+    of which clock gates %.3f), SRAMs %.3f mW" $window [expr {1e3 * $cell_power($window)}] \
+    [expr {1e3 * $power($window,Sequential)}] [expr {1e3 * $power($window,Combinational)}] \
+    [expr {1e3 * $power($window,Clock)}] [expr {1e3 * $power($window,gates)}] [expr {1e3 * $power($window,Macro)}]]
 }
+
+# Write the groups of both windows
+set table [open $work/power_groups.txt w]
+puts $table "# Generated by scripts/check_targets.tcl from $design and $spef, power in mW at the $power_corner corner"
+puts $table [format "%-8s %10s %13s %10s %11s %10s %14s" window sequential combinational clock clock_gates macro standard_cells]
+foreach window {load idle} {
+  puts $table [format "%-8s %10.3f %13.3f %10.3f %11.3f %10.3f %14.3f" $window \
+    {*}[lmap group {Sequential Combinational Clock gates Macro} {expr {1e3 * $power($window,$group)}}] \
+    [expr {1e3 * $cell_power($window)}]]
+}
+close $table
 
 # Compare idle with full load
 if {$cell_power(load) <= 0} {
