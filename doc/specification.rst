@@ -586,8 +586,9 @@ carry-save trees, so the planned size is corrected to about 100,000 cells at
        that every pin face looks toward the center line.
    * - South edge
      - The other SRAM of each exposure, directly below its pair, bottom flush
-       with the core. The AXI4-Lite pins sit between the SRAMs of exposures
-       1 and 2.
+       with the core. The AXI4-Lite pins sit in the middle half of the widest
+       gap between two of these SRAMs, which is the gap between exposures 0
+       and 1 (0.05 µm wider than the one between exposures 1 and 2).
    * - West
      - Input stream, clock, reset and test pins, the input stage
    * - Center
