@@ -12,7 +12,8 @@ OPENROAD := openroad -no_init -no_splash -exit
 KLAYOUT := klayout -zz
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 VIEWS := build/views
-CORNERS := slow fast typical
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
 
 # Stage keys
 # Each stage is keyed on the content of its own inputs and on the key of the stage before it,
@@ -137,16 +138,28 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_
 CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
   $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-views: $(VIEWS)/forsythia_mfm.gds
-$(VIEWS)/forsythia_mfm.gds: $(B)/keys/views | $(B)/final.gds
+# The timing models are written one corner to a session, because write_timing_model mixes the corners that
+# are loaded, and from the func constraints, which must be written first.
+views: $(addprefix $(VIEWS)/forsythia_mfm,.gds .v .spef .lef $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.lib))
+
+$(VIEWS)/forsythia_mfm.lef: $(B)/keys/views | $(B)/final.gds
 	@echo "make: views ($(KEY_views))"
-	@mkdir -p $(VIEWS)
-	for corner in $(CORNERS); do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/9_views_$$corner.log | grep --line-buffered -E '^(views:|Error|\[ERROR)' || exit 1; \
-	done
-	cp $(B)/final.v $(VIEWS)/forsythia_mfm.v
-	cp constraints/forsythia_mfm.sdc $(VIEWS)/forsythia_mfm.sdc
-	cp $(B)/final.gds $@
+	@mkdir -p $(@D)
+	VIEW=lef VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/9_views_lef.log | grep --line-buffered -E '^(views:|Error|\[ERROR)'
+
+$(VIEWS)/forsythia_mfm.spef: $(B)/keys/views | $(B)/final.gds
+	@mkdir -p $(@D)
+	VIEW=spef VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/9_views_spef.log | grep --line-buffered -E '^(views:|Error|\[ERROR)'
+
+$(VIEWS)/forsythia_mfm_%.sdc: $(VIEWS)/forsythia_mfm.spef
+	VIEW=sdc VIEW_MODE=$* VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/9_views_$*.log | grep --line-buffered -E '^(views:|Error|\[ERROR)'
+
+$(VIEWS)/forsythia_mfm_%.lib: $(VIEWS)/forsythia_mfm_func.sdc
+	VIEW=lib VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/9_views_$*.log | grep --line-buffered -E '^(views:|Error|\[ERROR)'
+
+$(VIEWS)/forsythia_mfm.gds $(VIEWS)/forsythia_mfm.v: $(VIEWS)/forsythia_mfm.%: $(B)/keys/views | $(B)/final.gds
+	@mkdir -p $(@D)
+	cp $(B)/final.$* $@
 
 # Layout pictures
 IMAGES := floorplan place cts final
@@ -189,15 +202,15 @@ $(B)/images/route_violations.png: $(B)/images/route_demand.png
 # Sign-off
 # The project's own checks follow the command, each reporting its own result. They run whatever the
 # command's verdict, and the target fails if either part does.
-PROJECT_CHECKS := $(MAKE) -k check_floorplan scan_shift xcheck check_targets clock_report
-signoff: finish
+PROJECT_CHECKS := $(MAKE) -k check_floorplan scan_shift xcheck check_targets clock_report check_views
+signoff: finish views
 	status=0; signoff run signoff/forsythia_mfm.toml || status=$$?; \
 	$(PROJECT_CHECKS) || status=1; exit $$status
 
 # Own checks
 # Each ends on its own PASS or FAIL line. The floorplan check runs inside openroad, so its time limit and
 # a crash are reported here.
-.PHONY: check_floorplan scan_shift xcheck check_targets clock_report
+.PHONY: check_floorplan scan_shift xcheck check_targets clock_report check_views
 check_floorplan:
 	timeout 1800 $(OPENROAD) scripts/check_floorplan.tcl || { status=$$?; case $$status in \
 	  1) ;; \
@@ -217,6 +230,9 @@ check_targets:
 # Without signoff's parasitics the report estimates them, and says so.
 clock_report:
 	scripts/clock_report.sh $(B)/8_final.odb $(wildcard build/signoff/forsythia_mfm/parasitics)
+
+check_views:
+	scripts/check_views.sh $(VIEWS) $(B)/8_final.odb build/signoff/forsythia_mfm
 
 # CI
 ci:

@@ -24,7 +24,7 @@ as they are.
      - ``views/forsythia_mfm_SS.lib``, ``_TT.lib``, ``_FF.lib``
    * - Constraints of each mode
      - ``views/forsythia_mfm_func.sdc``, ``views/forsythia_mfm_shift.sdc``
-   * - GDS, final netlist, SPEF from sign-off extraction
+   * - GDS, final netlist, and SPEF extracted with the rules and via resistances that sign-off uses
      - built in ``build/views/``, not kept in the repository
    * - C model
      - ``model/``

@@ -55,3 +55,16 @@ reason = "Registers are whole words, so address bits [1:0] are ignored, and each
 what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "Every response is OKAY (2'b00) or SLVERR (2'b10), so bit 0 of BRESP and RRESP is always 0."
+
+# Hand-off views, committed as make views writes them
+[[rebuilt]]
+committed = "views/forsythia_mfm.lef"
+built = "build/views/forsythia_mfm.lef"
+
+[[rebuilt]]
+committed = "views/forsythia_mfm_*.lib"
+built = "build/views/forsythia_mfm_*.lib"
+
+[[rebuilt]]
+committed = "views/forsythia_mfm_*.sdc"
+built = "build/views/forsythia_mfm_*.sdc"
