@@ -117,3 +117,101 @@ carries and the test or run that covers it. Bench runs are named by their
      - The output line in progress is completed with zero pixels and
        ``m_axis_tlast``, then the held beat starts the new frame.
      - ``malformed``
+
+Review of the first full pass
+-----------------------------
+
+The routed layout of the first full pass and its sign-off reports were read
+the same way, and each miss was traced to its cause in the flow. The RTL
+was not changed for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The tree builder took the 279 clock gates as one group of sinks and
+       the 164 clusters of free registers as another, and balanced only
+       the two groups. Registers behind a gate arrived later by the gate's
+       own subtree, 90 ps apart at the slow corner with about 400 ps of
+       insertion, and hold repair in the first clock-tree run added 7,156
+       buffers. The SRAM clock pins hung on register leaves, and one such
+       leaf broke the 60 ps clock slew limit.
+     - serious
+     - Each SRAM is driven by a buffer of its own beside its clock pin.
+       After the tree, every early branch (a clock gate, a leaf of the free
+       tree or an SRAM buffer) gets delay buffers at its input up to the
+       latest branch. The tree uses SLVT buffers, sized with M5's
+       resistance. The clock report gives insertion and skew over all
+       sinks at every corner.
+     - clock report of the closing run
+   * - P2
+     - ``solver_green`` was placed on both sides of exposure 1's north
+       SRAM, and its capture registers arrived about 70 ps before its
+       launch registers, for -81.3 ps of setup slack at the slow corner.
+     - serious
+     - Exclusive placement regions were tried and dropped: regions east of
+       center cost half again the wire, and a region for the green solver
+       alone moved the split to the blue solver, which then failed worse at
+       global route. The split solvers are left to the balanced clock tree
+       (P1) and to repair after routing (P3). A variant with all three
+       solvers boxed clear of the SRAMs is not yet tried.
+     - run "Solver regions", sign-off ``slack``
+   * - P3
+     - No stage repaired timing on the routed and extracted layout, so the
+       last misses had no step to close them.
+     - serious
+     - The ``eco`` stage repairs setup and hold at every corner on the
+       extracted routed database, routes only the touched nets again,
+       and fails on any router violation or illegal placement.
+     - ``eco`` stage log of the closing run
+   * - P4
+     - Hold from ``scan_in`` into the first flop of a chain missed by
+       up to 15.2 ps, about the gap between placement estimates and
+       extracted wires.
+     - serious
+     - The tree stage repairs hold with a 15 ps margin, and the ``eco``
+       stage finishes hold on extracted wires at every corner.
+     - sign-off ``slack`` in both modes
+   * - P5
+     - Four clock-gate enables of ``line_buffer_2`` were left at 0.499 ns
+       against the 0.32 ns slew limit. Setup repair after the tree cloned
+       a clock gate (``clone_1_line_buffer_2.gather_gate``), and no design
+       repair ran after it.
+     - serious
+     - Setup repair after the tree leaves out gate cloning, and design
+       repair runs before and after timing repair. The cloned gate is the
+       likely cause, read from the first pass's netlist, and a sign-off run
+       has not yet confirmed the fix.
+     - sign-off ``electrical``
+   * - P6
+     - The flow's six-cycle multicycle on ``scan_en`` had no proof or
+       bench assertion.
+     - minor
+     - The multicycle is removed. ``scan_en`` is timed as a data input in
+       ``shift`` at the 5.0 ns test clock, with only ``test_mode`` held by
+       case analysis.
+     - sign-off ``slack`` in ``shift``
+   * - P7
+     - Detailed routing took 2 h 58 min at 12 threads and 41.5 GB, after a
+       first pass with 25,077 violations, two thirds of them on M2.
+     - moderate
+     - Every cell is padded by a site each side in global placement and
+       by one on its right in detailed placement, so that neighbouring M1
+       pins leave M2 room for their vias. Scan chains keep the flops of one
+       clock gate together, which cuts the hold buffers on shift paths.
+       Each router pass writes its violations, and a routing-demand map is
+       drawn from global routing.
+     - run "Routing demand and time"
+   * - P8
+     - Repair at global routing was turned off after one pass ran past 20
+       minutes.
+     - minor
+     - Tried again with a bounded effort once the tree is balanced, and
+       kept or dropped on the figures.
+     - global-route log of the closing run

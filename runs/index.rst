@@ -132,3 +132,43 @@ Area is the die.
      - 0
      - 244.08 x 164.16
      - `First full pass <first_full_pass.rst>`_
+   * - Regions east of center
+     - frozen RTL, 102,485 cells
+     - detailed placement
+     - -97.4
+     - -5.39
+     - not timed
+     - not read
+     - not reached
+     - 244.08 x 164.16
+     - `Solver regions <solver_regions.rst>`_
+   * - Green region only
+     - frozen RTL, 102,485 cells
+     - global route, before repair
+     - -137.2
+     - -14.66
+     - -18.4
+     - 0
+     - not reached
+     - 244.08 x 164.16
+     - `Solver regions <solver_regions.rst>`_
+   * - No region, balanced tree
+     - frozen RTL, 102,485 cells
+     - global route, after repair
+     - -72.8
+     - -0.76
+     - 10.1
+     - 0
+     - see record
+     - 244.08 x 164.16
+     - `Routing demand and time <routing_demand.rst>`_
+   * - Layer adjustment trial
+     - frozen RTL, 102,485 cells
+     - global route, no repair
+     - -102.8
+     - not read
+     - not read
+     - 0
+     - not reached
+     - 244.08 x 164.16
+     - `Routing demand and time <routing_demand.rst>`_

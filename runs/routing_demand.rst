@@ -1,0 +1,94 @@
+Routing demand and time
+=======================
+
+The first full pass spent 2 h 58 min in detailed routing at 12 threads,
+after a first pass that left 25,077 violations, two thirds of them on M2.
+These runs read where the routing demand stands before detailed routing,
+on the placement without regions of "Solver regions", after the balanced
+clock tree. Every cell is padded by one site each side in global placement
+and by one on its right in detailed placement.
+
+Global routing
+--------------
+
+``make grt`` (4 threads) routed with the adjustments of the first pass (M2
+0.55, M3 0.45, 0.25 above) and no overflow::
+
+    [INFO GRT-0018] Total wirelength: 887685 um
+    Total          4607632       1206888           26.19%             0 /  0 /  0
+
+The routing-demand map (``route_demand_open.png``, from
+``make build/flow/images/route_demand.png``, checked against the router's
+own congestion report) shows where the demand sits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Usage
+     - 99th percentile
+     - Edges at 90% or more
+   * - M2
+     - 58.0%
+     - 100%
+     - 31,499
+   * - M3
+     - 43.1%
+     - 100%
+     - 4,356
+   * - M4
+     - 34.0%
+     - 100%
+     - 1,461
+   * - M5
+     - 15.5%
+     - 83%
+     - 362
+   * - M6
+     - 10.3%
+     - 83%
+     - 342
+   * - M7
+     - 1.2%
+     - 33%
+     - 15
+
+A quarter of M2's edges are at 90% or more, spread over the whole placed
+area rather than in one spot, while M5 to M7 carry little. M4 and M6 run
+hot in the center band and at exposure 1's north SRAM, and M5 along the
+SRAMs' west and east edges.
+
+Repair at global routing
+------------------------
+
+The stage's repair (setup on the worst fifth of the failing endpoints,
+without gate cloning or the last-gasp pass, then hold with a 10 ps margin)
+took 19 minutes at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - WNS (ps)
+     - TNS (ns)
+     - Worst hold (ps)
+   * - Before repair
+     - -83.0
+     - -3.90
+     - -1.5
+   * - After repair
+     - -72.8
+     - -0.76
+     - +10.1
+
+Layer adjustment trial
+----------------------
+
+A global route of the same tree database with M2 at 0.70, M3 at 0.60 and
+M4 at 0.45 (no repair, 3 threads) moved wire up the stack: M2's demand fell
+from 290,767 to 201,277 tracks and M3's from 366,387 to 296,185, while M5
+and M6 rose from 146,537 to 221,032 and from 71,955 to 154,276. The wire
+grew 1.6% (902,077 µm), and setup at global route fell from -83.0 to
+-102.8 ps. The trial was not carried to detailed routing, so its effect
+on routing time is not known, and the flow keeps the first pass's
+adjustments.

@@ -10,28 +10,30 @@ with six 256x64 SRAMs, and configured over AXI4-Lite.
 
 ![Routed block from the first full pass, commit 07e4259](runs/first_full_pass_final.png)
 
-Status: not signed off. The whole block has been built once from a clean
-checkout to GDS and through `signoff run` (run "First full pass", `make
-signoff THREADS=12` on a clean clone of commit `07e4259`). Detailed routing
-ended with no violations, and DRC, LVS, equivalence, the bench, coverage
-and mutants passed. Setup in `func` at the slow corner misses by 81 ps,
-hold misses by up to 15 ps on a few scan-input paths, four clock-gate
-enables break the slew limit, and one clock pin is 1 ps over the clock
-slew limit. The project's own checks (floorplan, scan flush, reset,
-SLVT share, utilization and idle power) passed on the pass's netlist and
-database. The RTL is frozen (see below). Everything still open is listed
-below and in `signoff/pending`.
+Status: not signed off. The last build to GDS and sign-off is run "First
+full pass" (`make signoff THREADS=12` on a clean clone of commit `07e4259`),
+which ended SIGNOFF FAIL on setup, hold, four clock-gate enables and one
+clock pin. Its figures are the ones in the table below. Since then the
+flow has been reworked for closure: placement and routing are split into
+global and detailed stages, cells are padded, scan chains keep each clock
+gate's flops together, the clock tree's branches are balanced after the
+tree and each SRAM has its own clock buffer, timing is repaired at global
+routing, a timing ECO stage follows detailed routing, and `make views`
+builds the hand-off views. The reworked flow has been run through global
+routing on the frozen RTL (runs "Solver regions", "Balanced clock tree"
+and "Routing demand and time"), but not yet to GDS or through `signoff
+run`. The project's own checks now include the clock report and the views
+check. Everything still open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the run they come from, each recorded in `runs/`. Unless a row
 says otherwise, they come from the run "First full pass" at commit
 `07e4259`, and the timing figures are those of `signoff run` on the routed
-and extracted layout. The commits after `07e4259` change the sign-off
-configuration, the `make signoff` recipe, the pictures, the outline
-setting (to the same outline, now fixed) and the documents, and add an ECO
-script that `make` does not yet run. They change neither the RTL nor the
-built design.
+and extracted layout. The RTL is unchanged since, but the flow after
+synthesis is not, so these figures describe the first pass's layout, not
+what the current commit builds. The reworked flow's figures at its latest
+stage are in the next section.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -54,6 +56,23 @@ The plan's estimate of 50,000 cells was off by a factor of two at the
 smallest size the function allows (`LANES` = 13, the lower end of its
 range), so the planned size was corrected to about 100,000 cells.
 
+## Closure work since the first pass
+
+These figures come from the flow stages (both corners loaded, placement or
+global-route parasitics, `func` with the test pins held), not from
+sign-off, on the placement without regions. The flow at the current commit
+differs from the one that made them in its scan chain order, which keeps
+each clock gate's flops together.
+
+| Stage | Figure | First full pass | Reworked flow | Run |
+| --- | --- | --- | --- | --- |
+| Placement | WNS, TNS (ideal clocks) | -34.3 ps, -0.20 ns | -22.0 ps, -0.14 ns | Solver regions |
+| Clock tree | `clk` skew and insertion at SS, with 5% derate | not measured this way | 49.2 ps and 454.0 ps (aims 40 and 350) | Balanced clock tree |
+| Clock tree | WNS, TNS, worst hold | -94.5 ps, -1.20 ns, +3.5 ps | -51.1 ps, -0.44 ns, -3.5 ps | Balanced clock tree |
+| Clock tree | hold buffers | 7,156 (run "First clock tree and routing") | 11,939 | Balanced clock tree |
+| Global route | WNS, TNS, worst hold | -120.4 ps, not recorded, -2.0 ps (no repair) | -72.8 ps, -0.76 ns, +10.1 ps (after repair) | Routing demand and time |
+| Global route | wire, overflow | 815,484 µm, 0 | 887,685 µm, 0 | Routing demand and time |
+
 ## RTL freeze
 
 The RTL is frozen as of commit `07e4259` (its RTL is unchanged since
@@ -65,47 +84,44 @@ failing test that calls for it.
 
 ## Open items
 
-- Setup in `func` at the slow corner, -81.3 ps (107 endpoints, TNS -2.28
-  ns). The worst paths run inside `solver_green`, from the carry-save pair
-  sum into the cofactor and dividend registers. The same logic meets
-  timing in `solver_red` and `solver_blue`. The register map after the tree
-  (`runs/registers_first_pass_cts.png`) shows the green solver's registers
-  split on both sides of exposure 1's north SRAM, and its capture
-  registers arrive about 70 ps before its launch registers at the slow
-  corner, each behind a different clock gate. The next pass is to hold the
-  green solver's registers between the north SRAMs of exposures 1 and 2 in
-  an inclusive placement region.
-- Hold, -15.2 ps at worst, on paths from `scan_in` into the first flop of a
-  chain (2 to 6 endpoints at each corner). The tree stage's hold repair
-  stopped at +3.5 ps with its own estimates.
-- Slew on four clock-gate enables of `line_buffer_2`, 0.499 ns against
-  0.32 ns, and clock slew of 61.0 ps against 60 ps at the typical corner
-  on one register clock pin of `line_buffer_2`.
-- Timing ECO. `flow/eco.tcl` repairs setup by sizing and threshold swaps
-  and hold by buffers on the routed database, then routes the touched nets
-  again. On a copy of the first pass's routed database its own estimate
-  went from -81.3 to -56.3 ps of setup and from -9.6 to +5.1 ps of hold,
-  with 206 cells resized and 41 hold buffers. The trial was stopped in its
-  first detailed-routing pass, at 28 GB, so that the sign-off run kept
-  enough memory, so it has no routed result. The stage is not yet part of
-  `make`, so `make signoff` goes from routing straight to the finish stage.
-- The `structure` check failed in the first sign-off run on 16 unread
-  inputs and 2 constant outputs that the interface defines. They are now
-  listed with reasons. A second full `signoff run --record` on the same
-  build, with the configuration that the repository now holds, passed
-  `structure` and recorded `runs/signoff.csv`.
-- Clock tree. The tree builder puts the 279 clock gates on a tree of their
-  own and the ungated registers on another, and registers then arrive 90 ps
-  apart at the slow corner (sign-off's clock skew figure).
-- Run time. Detailed routing took 2 h 58 min at 12 threads and peaked at
-  41.5 GB, and the whole `make signoff` 5 h 24 min.
+- No layout of the reworked flow has been routed to the end, taken to GDS
+  or through `signoff run`, so every sign-off figure in the table is still
+  the first pass's. The sign-off misses of that pass (setup -81.3 ps in
+  `func` at SS, hold -15.2 ps on scan-input paths, four clock-gate enables
+  at 0.499 ns, one clock pin at 61.0 ps of slew) stand in
+  `signoff/pending` until a run of the current flow replaces them.
+- Setup. The reworked flow reaches -72.8 ps (TNS -0.76 ns) at global route
+  after repair, in the flow's own estimate. The worst paths are still the
+  green solver's pair sum into its cofactor registers, placed on both
+  sides of exposure 1's north SRAM, with 59 ps between launch and capture
+  clocks at SS, about 40 ps of it the 5% derate on branches that part near
+  the root. Exclusive placement regions were tried twice and dropped
+  (run "Solver regions"); a third variant, all three solvers in boxes clear
+  of the SRAMs, is not yet tried.
+- Clock tree. Balancing brought `clk`'s skew at SS to 49.2 ps, against an
+  aim of 40 ps, and lifted insertion to 454.0 ps, against an aim of 350 ps
+  (tree stage, placement parasitics, 5% derate included). The clock report
+  is one of the project's own checks and fails on both. The balancing
+  delay buffers raised the idle clock power (8.3% idle to full load with
+  placement parasitics, against 5.5% before, limit 15%).
+- Hold buffers. The tree stage added 11,939 hold buffers with its 15 ps
+  margin, 6,329 of them on scan inputs. The scan chains now keep each
+  clock gate's flops together (8,460 crossing links down to 648 on a
+  trial placement), which is meant to remove most of them. No tree has
+  been built on such chains yet.
+- Detailed routing time. The first pass took 2 h 58 min at 12 threads and
+  41.5 GB. The padded placement's first router pass is measured in run
+  "Routing demand and time". A layer adjustment that moves a third of M2's
+  wire upward cost 20 ps at global route and has not been routed.
+- Timing ECO. The `eco` stage is part of `make` between routing and
+  finish, but has not yet run on a routed database of the reworked flow.
+- Hand-off views. `make views` and the views check have run only on views
+  of a tree-stage database. The views are not yet committed, so sign-off's
+  `rebuilt` check fails until they are built from the signed-off database.
+  The tree-stage database held 35 repair buffers whose outputs drive
+  nothing.
 - CI takes about an hour, most of it in timing-driven placement of 110,000
   instances, against the 20 minutes aimed at.
-- The flow's own constraints give `scan_en` a multicycle path (six core or
-  three AXI4-Lite cycles), which rests on the test protocol: `scan_en`
-  changes only at the 5.0 ns test clock. It has no proof or bench assertion,
-  and it exists only in the flow, since sign-off holds `scan_en` in both
-  modes.
 
 ## Using the repository
 
@@ -119,8 +135,11 @@ from that command signs the block off.
 | --- | --- |
 | `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the model checks, the flow through placement, `signoff run --early` and the floorplan check |
 | `make model`, `make cases` | Build and check the C model, regenerate `tests/cases/` |
-| `make synth` ... `make finish` | One flow stage each, from `build/flow/` checkpoints |
-| `make signoff` | The whole flow to GDS, then `signoff run signoff/forsythia_mfm.toml` and the project's own checks |
+| `make synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | One flow stage each, from `build/flow/` checkpoints |
+| `make views` | The hand-off views (GDS, LEF, netlist, SPEF, one SDC per mode, Liberty at SS, TT and FF) in `build/views/` |
+| `make signoff` | The whole flow to GDS and the views, then `signoff run signoff/forsythia_mfm.toml` and the project's own checks (floorplan, scan flush, reset, targets, clock report, views) |
+| `make clock_report`, `make check_views` | Two of the own checks alone, on the final database |
+| `make build/flow/images/route_demand.png` | The routing-demand map of the global route, and `route_violations.png` for the router's violations by pass |
 | `make bumps` | Regenerate the bump feed points of the drop analysis from the power grid |
 | `make images` | Layout pictures of the floorplan, placement, clock tree and final layout; `make build/flow/images/registers_cts.png` (or `_place`, `_final`) colors the registers by unit |
 
