@@ -159,7 +159,7 @@ Area is the die.
      - -0.76
      - 10.1
      - 0
-     - see record
+     - 23,658 (pass 0)
      - 244.08 x 164.16
      - `Routing demand and time <routing_demand.rst>`_
    * - Layer adjustment trial

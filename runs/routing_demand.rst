@@ -92,3 +92,52 @@ grew 1.6% (902,077 µm), and setup at global route fell from -83.0 to
 -102.8 ps. The trial was not carried to detailed routing, so its effect
 on routing time is not known, and the flow keeps the first pass's
 adjustments.
+
+Detailed routing, first pass
+----------------------------
+
+``flow/route.tcl`` ran at 8 threads on a copy of the repaired global
+route, in a build folder of its own, to measure the router's first pass
+on the padded placement. Global-route timing was 72.8 ps short, well past
+the 20 ps at which detailed routing is meant to start, so this run served
+only to measure routing time and to map where the violations stand::
+
+    [INFO DRT-0199]   Number of violations = 23658.
+    [INFO DRT-0267] cpu time = 08:57:52, elapsed time = 01:09:57, memory = 35685.87 (MB), peak = 37117.95 (MB)
+    Total wire length = 692851 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First router pass
+     - First full pass
+     - Padded placement
+   * - Threads
+     - 12
+     - 8
+   * - Violations
+     - 25,077
+     - 23,658
+   * - M2 end-of-line keep-out
+     - 7,698
+     - 7,770
+   * - Wall time
+     - 44 min
+     - 70 min
+   * - Peak memory
+     - 41.5 GB (whole route)
+     - 37.1 GB
+
+Padding cut the first pass's violations by 6% only, and the processor
+time stayed about the same (9 thread-hours). The violation map
+(``route_violations_pass0.png``, from
+``make build/flow/images/route_violations.png`` on this run's folder, with
+the demand dump not checked against the router's log) shows why: the
+violations are spread evenly over the placed area. Only 1.5% lie within
+2 µm of an SRAM, the densest tenth of the GCells by pins holds 23% of
+them, and M2's global-route demand at the violations is 77.8% against
+70.7% where cells stand. Two thirds are on M2 (15,258), most of them
+end-of-line keep-outs (7,770) and rechecks (4,381), and the power nets are
+named in 1,755. The cause is M2's demand over the whole die rather than
+any one region, which points at the layer adjustment of the trial above.
+The later passes were not waited for.

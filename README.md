@@ -110,9 +110,12 @@ failing test that calls for it.
   trial placement), which is meant to remove most of them. No tree has
   been built on such chains yet.
 - Detailed routing time. The first pass took 2 h 58 min at 12 threads and
-  41.5 GB. The padded placement's first router pass is measured in run
-  "Routing demand and time". A layer adjustment that moves a third of M2's
-  wire upward cost 20 ps at global route and has not been routed.
+  41.5 GB. On the padded placement the router's first pass still left
+  23,658 violations (25,077 before) and took 70 min at 8 threads (run
+  "Routing demand and time"), so padding alone does not bring routing
+  within 90 minutes. The violations are spread evenly and follow M2's
+  demand. A layer adjustment that moves a third of M2's wire upward cost
+  20 ps at global route and has not been routed.
 - Timing ECO. The `eco` stage is part of `make` between routing and
   finish, but has not yet run on a routed database of the reworked flow.
 - Hand-off views. `make views` and the views check have run only on views
