@@ -122,9 +122,40 @@ drive a flop's scan input and 3,251 drive another hold buffer, so most sit
 on scan shift paths between flops of different branches. 318 drive a data
 input, and about 1,600 drive logic or SRAM inputs.
 
-Not done
---------
 
-The hold-buffer count could fall with chains stitched by branch as well as
-by location, so that neighbouring flops of a chain share a clock gate.
-This was not tried.
+Scan chains grouped by clock gate
+---------------------------------
+
+The same flow was run again from the power-grid database in a build
+folder of its own (4 threads), with the scan chains keeping each clock
+gate's flops together. This is the flow of the current commit through the
+tree stage. Placement came out at -15.0 ps (TNS -0.09 ns), HPWL 563,656 µm,
+and the floorplan check passed its 58 checks. Of 14,101 flop-to-flop shift
+links, 778 cross from one clock gate to another (8,460 before), for
+71,347 µm of chain wire against 52,562 µm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Setup WNS (ps)
+     - TNS (ns)
+     - Worst hold (ps)
+     - Hold endpoints found
+     - Hold buffers
+   * - By location only
+     - -51.1
+     - -0.44
+     - -3.5
+     - 8,913
+     - 11,939
+   * - Grouped by clock gate
+     - -43.8
+     - -0.52
+     - +14.9
+     - 3,522
+     - 5,038
+
+The tree itself was balanced as before (415 delay buffers), and the clock
+report read 49.2 ps of skew and 454.1 ps of insertion on ``clk`` at the
+slow corner, 42.4 and 349.4 ps at TT, 38.5 and 291.9 ps at FF.

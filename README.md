@@ -60,16 +60,17 @@ range), so the planned size was corrected to about 100,000 cells.
 
 These figures come from the flow stages (both corners loaded, placement or
 global-route parasitics, `func` with the test pins held), not from
-sign-off, on the placement without regions. The flow at the current commit
-differs from the one that made them in its scan chain order, which keeps
-each clock gate's flops together.
+sign-off. The placement and tree rows are the flow of the current commit
+(run "Balanced clock tree", section on grouped scan chains). The global
+route rows come from the same flow before the scan chains were grouped by
+clock gate.
 
 | Stage | Figure | First full pass | Reworked flow | Run |
 | --- | --- | --- | --- | --- |
-| Placement | WNS, TNS (ideal clocks) | -34.3 ps, -0.20 ns | -22.0 ps, -0.14 ns | Solver regions |
-| Clock tree | `clk` skew and insertion at SS, with 5% derate | not measured this way | 49.2 ps and 454.0 ps (aims 40 and 350) | Balanced clock tree |
-| Clock tree | WNS, TNS, worst hold | -94.5 ps, -1.20 ns, +3.5 ps | -51.1 ps, -0.44 ns, -3.5 ps | Balanced clock tree |
-| Clock tree | hold buffers | 7,156 (run "First clock tree and routing") | 11,939 | Balanced clock tree |
+| Placement | WNS, TNS (ideal clocks) | -34.3 ps, -0.20 ns | -15.0 ps, -0.09 ns | Balanced clock tree |
+| Clock tree | `clk` skew and insertion at SS, with 5% derate | not measured this way | 49.2 ps and 454.1 ps (aims 40 and 350) | Balanced clock tree |
+| Clock tree | WNS, TNS, worst hold | -94.5 ps, -1.20 ns, +3.5 ps | -43.8 ps, -0.52 ns, +14.9 ps | Balanced clock tree |
+| Clock tree | hold buffers | 7,156 (run "First clock tree and routing") | 5,038 | Balanced clock tree |
 | Global route | WNS, TNS, worst hold | -120.4 ps, not recorded, -2.0 ps (no repair) | -72.8 ps, -0.76 ns, +10.1 ps (after repair) | Routing demand and time |
 | Global route | wire, overflow | 815,484 µm, 0 | 887,685 µm, 0 | Routing demand and time |
 
@@ -104,11 +105,11 @@ failing test that calls for it.
   is one of the project's own checks and fails on both. The balancing
   delay buffers raised the idle clock power (8.3% idle to full load with
   placement parasitics, against 5.5% before, limit 15%).
-- Hold buffers. The tree stage added 11,939 hold buffers with its 15 ps
-  margin, 6,329 of them on scan inputs. The scan chains now keep each
-  clock gate's flops together (8,460 crossing links down to 648 on a
-  trial placement), which is meant to remove most of them. No tree has
-  been built on such chains yet.
+- Hold buffers. With chains stitched by location only, the tree stage
+  added 11,939 hold buffers with its 15 ps margin, 6,329 of them on scan
+  inputs. With each clock gate's flops kept together in the chains, it
+  added 5,038, fewer than the first clock-tree run's 7,156, for 36% more
+  chain wire (71,347 µm).
 - Detailed routing time. The first pass took 2 h 58 min at 12 threads and
   41.5 GB. On the padded placement the router's first pass still left
   23,658 violations (25,077 before) and took 70 min at 8 threads (run
