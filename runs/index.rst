@@ -172,3 +172,13 @@ Area is the die.
      - not reached
      - 244.08 x 164.16
      - `Routing demand and time <routing_demand.rst>`_
+   * - Grouped scan chains
+     - frozen RTL, 102,485 cells
+     - global route, after repair
+     - -55.1
+     - -0.51
+     - 10.0
+     - 0
+     - not reached
+     - 244.08 x 164.16
+     - `Routing demand and time <routing_demand.rst>`_

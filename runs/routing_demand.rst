@@ -81,6 +81,31 @@ took 19 minutes at 4 threads.
      - -0.76
      - +10.1
 
+The same stage on the flow of the current commit, with the scan chains
+grouped by clock gate (run from the power-grid database in a folder of its
+own at 4 threads), routed 894,963 µm with no overflow and 26.6% of the
+resources. The whole stage, repair included, took about 15 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - WNS (ps)
+     - TNS (ns)
+     - Worst hold (ps)
+   * - Before repair
+     - -58.6
+     - -3.64
+     - -6.4
+   * - After repair
+     - -55.1
+     - -0.51
+     - +10.0
+
+The worst path before repair runs from ``solver_green.low_pair.first_sum[1]``
+to ``solver_green.cofactor[101]``, with the launch clock at 435.0 ps and the
+capture clock at 397.8 ps at the slow corner.
+
 Layer adjustment trial
 ----------------------
 

@@ -60,10 +60,9 @@ range), so the planned size was corrected to about 100,000 cells.
 
 These figures come from the flow stages (both corners loaded, placement or
 global-route parasitics, `func` with the test pins held), not from
-sign-off. The placement and tree rows are the flow of the current commit
-(run "Balanced clock tree", section on grouped scan chains). The global
-route rows come from the same flow before the scan chains were grouped by
-clock gate.
+sign-off. They are the flow of the current commit, run from the power-grid
+database in a build folder of its own at 4 threads (run "Balanced clock
+tree", section on grouped scan chains, and run "Routing demand and time").
 
 | Stage | Figure | First full pass | Reworked flow | Run |
 | --- | --- | --- | --- | --- |
@@ -71,8 +70,8 @@ clock gate.
 | Clock tree | `clk` skew and insertion at SS, with 5% derate | not measured this way | 49.2 ps and 454.1 ps (aims 40 and 350) | Balanced clock tree |
 | Clock tree | WNS, TNS, worst hold | -94.5 ps, -1.20 ns, +3.5 ps | -43.8 ps, -0.52 ns, +14.9 ps | Balanced clock tree |
 | Clock tree | hold buffers | 7,156 (run "First clock tree and routing") | 5,038 | Balanced clock tree |
-| Global route | WNS, TNS, worst hold | -120.4 ps, not recorded, -2.0 ps (no repair) | -72.8 ps, -0.76 ns, +10.1 ps (after repair) | Routing demand and time |
-| Global route | wire, overflow | 815,484 µm, 0 | 887,685 µm, 0 | Routing demand and time |
+| Global route | WNS, TNS, worst hold | -120.4 ps, not recorded, -2.0 ps (no repair) | -55.1 ps, -0.51 ns, +10.0 ps (after repair) | Routing demand and time |
+| Global route | wire, overflow | 815,484 µm, 0 | 894,963 µm, 0 | Routing demand and time |
 
 ## RTL freeze
 
@@ -91,12 +90,12 @@ failing test that calls for it.
   `func` at SS, hold -15.2 ps on scan-input paths, four clock-gate enables
   at 0.499 ns, one clock pin at 61.0 ps of slew) stand in
   `signoff/pending` until a run of the current flow replaces them.
-- Setup. The reworked flow reaches -72.8 ps (TNS -0.76 ns) at global route
+- Setup. The reworked flow reaches -55.1 ps (TNS -0.51 ns) at global route
   after repair, in the flow's own estimate. The worst paths are still the
   green solver's pair sum into its cofactor registers, placed on both
-  sides of exposure 1's north SRAM, with 59 ps between launch and capture
-  clocks at SS, about 40 ps of it the 5% derate on branches that part near
-  the root. Exclusive placement regions were tried twice and dropped
+  sides of exposure 1's north SRAM, with 37 ps between launch (435.0 ps)
+  and capture (397.8 ps) clocks at SS before repair, most of it the 5%
+  derate on branches that part near the root. Exclusive placement regions were tried twice and dropped
   (run "Solver regions"); a third variant, all three solvers in boxes clear
   of the SRAMs, is not yet tried.
 - Clock tree. Balancing brought `clk`'s skew at SS to 49.2 ps, against an
