@@ -60,9 +60,12 @@ range), so the planned size was corrected to about 100,000 cells.
 
 These figures come from the flow stages (both corners loaded, placement or
 global-route parasitics, `func` with the test pins held), not from
-sign-off. They are the flow of the current commit, run from the power-grid
-database in a build folder of its own at 4 threads (run "Balanced clock
-tree", section on grouped scan chains, and run "Routing demand and time").
+sign-off. They come from the flow as it stands at commit `64db22c` up to
+global routing, run from the power-grid database in a build folder of its
+own at 4 threads (run "Balanced clock tree", section on grouped scan
+chains, and run "Routing demand and time"). The commits after that run
+changed only the detailed-routing and ECO stages, the reports, and where
+the tree's buffer list is set.
 
 | Stage | Figure | First full pass | Reworked flow | Run |
 | --- | --- | --- | --- | --- |
@@ -117,7 +120,10 @@ failing test that calls for it.
   demand. A layer adjustment that moves a third of M2's wire upward cost
   20 ps at global route and has not been routed.
 - Timing ECO. The `eco` stage is part of `make` between routing and
-  finish, but has not yet run on a routed database of the reworked flow.
+  finish. It repairs at SS, TT and FF on extracted wires, reroutes only
+  the touched nets and fails on any router violation, but it has been run
+  only in parts on unrouted databases, not on a routed database of the
+  reworked flow.
 - Hand-off views. `make views` and the views check have run only on views
   of a tree-stage database. The views are not yet committed, so sign-off's
   `rebuilt` check fails until they are built from the signed-off database.
