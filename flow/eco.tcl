@@ -26,6 +26,7 @@ proc extract {database spef} {
   puts "eco: extracted $database in [expr {[clock seconds] - $start}] s"
 }
 
+# Read the session's peak memory
 proc peak_memory {} {
   set channel [open /proc/[pid]/status]
   regexp {VmHWM:\s+(\d+)} [read $channel] -> kilobytes

@@ -121,9 +121,10 @@ failing test that calls for it.
   20 ps at global route and has not been routed.
 - Timing ECO. The `eco` stage is part of `make` between routing and
   finish. It repairs at SS, TT and FF on extracted wires, reroutes only
-  the touched nets and fails on any router violation, but it has been run
-  only in parts on unrouted databases, not on a routed database of the
-  reworked flow.
+  the touched nets and fails on any router violation. It has run in full
+  only on the SRAM trial's routed database (31,000 instances, two runs
+  identical at 4 threads), and in parts on the tree database of the block,
+  not yet on a routed database of the block.
 - Hand-off views. `make views` and the views check have run only on views
   of a tree-stage database. The views are not yet committed, so sign-off's
   `rebuilt` check fails until they are built from the signed-off database.
