@@ -182,3 +182,13 @@ Area is the die.
      - not reached
      - 244.08 x 164.16
      - `Routing demand and time <routing_demand.rst>`_
+   * - Three solver boxes
+     - frozen RTL, 102,485 cells
+     - detailed placement
+     - -104.3
+     - -30.26
+     - not timed
+     - not read
+     - not reached
+     - 244.08 x 164.16
+     - `Solver regions <solver_regions.rst>`_

@@ -110,3 +110,37 @@ the flow. The split solver's setup miss is left to the balanced clock
 tree and the repairs after it. No attempt placed all three solvers in
 single boxes clear of the SRAMs, which is the remaining region variant: a
 trial of it was started and stopped for lack of time.
+
+Three solvers in boxes clear of the SRAMs
+-----------------------------------------
+
+The third variant held each solver in one box of its own, clear of the
+SRAMs and of the line buffers' strips along the pin faces: ``solver_green``
+in the north middle band (110 to 165 µm by 94 to 162 µm), ``solver_blue`` in
+the south middle band (110 to 165 µm by 2.16 to 70 µm) and ``solver_red``
+east of exposure 2's north SRAM (189.5 to 241.92 µm by 92 to 162 µm), with
+the band between them left to the accumulators and the output buffer. It
+ran from the power-grid database of the current flow (4 threads,
+``flow/global_place.tcl`` of commit ``2a271c4`` with these three boxes,
+then ``flow/place.tcl``), in a build folder of its own.
+
+::
+
+    place: solver_green  13067 cells,  1753.6 um2 in  3740.0 um2 (0.47)
+    place: solver_blue   13040 cells,  1751.3 um2 in  3731.2 um2 (0.47)
+    place: solver_red    13087 cells,  1767.8 um2 in  3669.4 um2 (0.48)
+    place: hpwl                844720 um
+    place: worst slack max -104.31
+
+Each solver stayed whole in its box, but the global placer spread it over
+the whole box at the box's low density, and the accumulators
+(``color_unit``) were pushed out over every free part of the core, so the
+wire grew by half against the open placement of the same flow (563,656 µm)
+and setup fell from -15.0 ps to -104.3 ps (TNS -30.26 ns). The worst path
+was now inside the unsplit red solver (``solver_red.low_pair.first_sum[1]``
+to ``determinant[31]``), with 51 ps and 70 ps stages on long wires. The run
+was stopped after placement.
+
+This is the third placement-region attempt to miss: regions are not used.
+The solvers' setup misses are taken up at the tree instead (run "Useful
+skew").
