@@ -155,13 +155,16 @@ was not changed for any of them.
        SRAM, and its capture registers arrived about 70 ps before its
        launch registers, for -81.3 ps of setup slack at the slow corner.
      - serious
-     - Exclusive placement regions were tried and dropped: regions east of
-       center cost half again the wire, and a region for the green solver
-       alone moved the split to the blue solver, which then failed worse at
-       global route. The split solvers are left to the balanced clock tree
-       (P1) and to repair after routing (P3). A variant with all three
-       solvers boxed clear of the SRAMs is not yet tried.
-     - run "Solver regions", sign-off ``slack``
+     - Exclusive placement regions were tried three times and dropped:
+       regions east of center cost half again the wire, a region for the
+       green solver alone moved the split to the blue solver, and three
+       boxes clear of the SRAMs spread each solver over its box and pushed
+       the accumulators over the core (-104.3 ps at placement). The tree
+       stage now gives late-capturing registers whose launched paths have
+       time to spare a later clock of their own (useful skew), which took
+       global-route setup from -55.1 ps to -32.4 ps, and the rest is left
+       to repair after routing (P3).
+     - runs "Solver regions" and "Useful skew", sign-off ``slack``
    * - P3
      - No stage repaired timing on the routed and extracted layout, so the
        last misses had no step to close them.

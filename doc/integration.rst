@@ -193,7 +193,12 @@ so that the mean arrivals at the registers agree. Balance your top-level
 trees so that each clock reaches its pin earlier than your own registers by
 the block's mean insertion delay below. The two pins are then edge-aligned
 to within the difference of the two delays. The skew is the spread of
-arrivals over the registers.
+arrivals over the registers. Inside the block, a few hundred ``clk``
+registers whose data arrives late take their clock later on purpose, behind
+delay buffers of their own (useful skew, named ``useful_skew_*``). They
+widen the skew figure. A few sit on port paths (in run "Useful skew", the
+register that drives ``s_axis_tready``), and the Liberty files' port timing
+includes their delay.
 
 .. list-table::
    :header-rows: 1

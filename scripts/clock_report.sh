@@ -127,7 +127,7 @@ for tag in "${tags[@]}"; do
     $1 == "corner" && NF == 5 { corner = $5; next }
     $1 == "design" && NF == 4 && $3 ~ /^[0-9]+$/ && $4 ~ /^[0-9]+$/ { design = $3 " " $4; next }
     $1 == "tree" && NF == 5 && $4 ~ /^[0-9]+$/ && $5 ~ /^[0-9]+$/ { tree[$3] = $4 " " $5; next }
-    $1 == "sinks" && NF == 11 && $4 ~ /^(all|register|sram|gate)$/ && figures(5, 11) {
+    $1 == "sinks" && NF == 11 && $4 ~ /^(all|register|sram|gate|lent|balanced)$/ && figures(5, 11) {
       row[$3, $4] = $5; for (i = 6; i <= 11; i++) row[$3, $4] = row[$3, $4] " " $i; next
     }
     $1 == "extreme" && NF == 8 && $4 ~ /^(earliest|latest)$/ && $5 ~ /^[1-5]$/ && number($6) { extremes[$3]++; next }

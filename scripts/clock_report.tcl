@@ -306,6 +306,8 @@ foreach clock $clocks {
   set at($clock,register) {}
   set at($clock,sram) {}
   set at($clock,gate) {}
+  set at($clock,lent) {}
+  set at($clock,balanced) {}
   set timed($clock) {}
   set untimed {}
   foreach sink $sinks($clock) {
@@ -317,6 +319,12 @@ foreach clock $clocks {
     }
     lappend at($clock,all) $time
     lappend at($clock,$kind) $time
+    # A register behind the tree stage's own delay buffers takes a later clock on purpose (useful skew).
+    if {[string match useful_skew_net_* [get_full_name [get_nets -of_objects $pin]]]} {
+      lappend at($clock,lent) $time
+    } else {
+      lappend at($clock,balanced) $time
+    }
     lappend branch($clock,$gate) $time
     lappend timed($clock) [list [get_full_name $pin] $time $gate]
   }
@@ -337,7 +345,8 @@ foreach clock $clocks {
   }
 
   # Summarize by kind of pin
-  foreach {kind label} {all "all sinks" register registers sram "SRAM clock pins" gate "clock-gate inputs"} {
+  foreach {kind label} {all "all sinks" register registers sram "SRAM clock pins" gate "clock-gate inputs"
+      lent "useful skew" balanced "all but those"} {
     set figures [spread $at($clock,$kind)]
     record sinks $tag $clock $kind {*}$figures
     puts $section [format $row_format $clock $label {*}[lrange $figures 0 5] [lindex $figures 6]]
