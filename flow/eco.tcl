@@ -157,6 +157,12 @@ set_placement_padding -global -right $cell_padding
 # router. Its routes carry no timing weight, because the slack updates for critical nets take most of
 # its time on this block.
 set start [clock seconds]
+# The session first routes every net globally, so that the incremental round starts from global routes
+# that match the routed netlist. Taken from the guides stored in the database, one net held a route to
+# one of its three pins, and repair_design stopped with RSZ-0074 (first run on the block's routed
+# database). A global route writes guides only and leaves the detailed wires as they are.
+global_route -critical_nets_percentage 0 -congestion_report_file $reports/7_eco_congestion_base.rpt
+puts "eco: routed globally afresh in [expr {[clock seconds] - $start}] s"
 global_route -start_incremental -critical_nets_percentage 0
 est::set_parasitics_src detailed_routing
 repair_design
