@@ -192,3 +192,33 @@ Area is the die.
      - not reached
      - 244.08 x 164.16
      - `Solver regions <solver_regions.rst>`_
+   * - Reworked flow, routed
+     - frozen RTL, 102,485 cells
+     - detailed route, ECO stage
+     - -32.5 (own extraction)
+     - -0.18
+     - -3.4 (own extraction)
+     - 0
+     - 0 (23,584 in pass 0)
+     - 244.08 x 164.16
+     - `Reworked flow, routed <reworked_route.rst>`_
+   * - Useful skew, first run
+     - frozen RTL, 102,485 cells
+     - global route, after repair
+     - -32.4
+     - -0.13
+     - 10.0
+     - 0
+     - not reached
+     - 244.08 x 164.16
+     - `Useful skew <useful_skew.rst>`_
+   * - Useful skew, second run
+     - frozen RTL, 102,485 cells
+     - global route, after repair
+     - -16.2
+     - -0.04
+     - 9.5
+     - 0
+     - not reached
+     - 244.08 x 164.16
+     - `Useful skew <useful_skew.rst>`_

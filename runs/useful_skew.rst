@@ -145,3 +145,18 @@ the 20 ps at which detailed routing is started, with hold met. The 1,688
 delay buffers toggle every cycle, so the idle clock power rises; idle to
 full-load power has not yet been measured on this tree. The second run's
 databases were not routed in this session.
+
+Clock report of the second run's tree-stage database (placement
+parasitics, 5% late derate), at SS::
+
+    clock        pins                count earliest      5%    mean     95%  latest    skew
+    clk          all sinks           13526    404.9   416.3   431.3   449.1   519.5   114.6
+    clk          SRAM clock pins         6    413.7   413.7   425.4   437.9   437.9    24.2
+    clk          useful skew           863    434.9   440.1   466.3   505.1   519.5    84.6
+    clk          all but those       12663    404.9   416.2   428.9   441.4   454.4    49.5
+    s_axil_aclk  all sinks             601    427.5   428.7   434.6   438.8   440.5    12.9
+
+The balanced sinks keep the skew and insertion of the tree without useful
+skew (49.5 and 454.4 ps, against 49.2 and 454.1 ps); over all sinks, skew
+is 114.6 ps and insertion 519.5 ps (85.2 and 392.2 ps at TT, 68.4 and
+321.9 ps at FF). The clock report fails on both aims, as it did before.

@@ -1,0 +1,64 @@
+Reworked flow, routed
+=====================
+
+The reworked flow's global-route database (run "Routing demand and time",
+grouped scan chains: -55.1 ps at global route after repair, no useful
+skew) was routed in detail and taken into the timing ECO stage. The
+databases up to global routing came from that run's build folder, whose
+flow files differ from commit ``ba7e149`` only in comments and in where the
+tree's buffer list is set; ``make route eco finish THREADS=8`` then ran
+``flow/route.tcl`` of ``ba7e149`` on them, alone on the machine except for
+the 4-thread tree and global-route runs of run "Useful skew".
+
+Detailed routing
+----------------
+
+::
+
+    pass 0   23,584 violations   1 h 13 min
+    pass 1    2,339              1 h 48 min
+    pass 2    1,217                 46 min
+    pass 3       16                 17 min
+    passes 4 to 6    1, 1, 0         2 min
+    total             4 h 06 min at 8 threads, 31 h 26 min of CPU, peak 38.6 GB
+
+The router ended with no violations, 701,478 µm of wire and 1,109,658
+vias. Two thirds of pass 0's violations were on M2 (7,524 end-of-line
+keep-outs, 1,442 shorts, 1,103 end-of-line spacings), as in the first full
+pass (25,077 in pass 0, 2 h 58 min in all at 12 threads). Cell padding
+took pass 0 from 25,077 to 23,584 violations, which did not shorten the
+route; at 8 threads it took longer than the first pass's 12. Routing time
+stays the longest stage by far and is not within the 90 minutes aimed at.
+
+Timing on the routed database
+-----------------------------
+
+The ECO stage extracts the routed database in a session of its own
+(``extract_parasitics`` with the platform's rules) and times it with all
+three corners loaded (``7_eco_before.txt``)::
+
+    corner   setup_wns  setup_tns failing  hold_wns   hold_tns failing
+    slow         -32.5     -175.5       9     -25.5      -25.5       1
+    typical      129.7        0.0       0     -12.9      -12.9       1
+    fast         194.5        0.0       0      -3.4       -3.4       1
+
+Setup at SS is 22.6 ps better than at global route (-55.1 ps), in the
+range the platform's notes give for extraction against global-route
+estimates. The nine failing endpoints are the green solver's cofactor
+registers. The one hold miss at each corner is ``scan_in[15]`` into
+``s_axil_rdata[6]``, the head of the chain on ``s_axil_aclk``, whose input
+delay is counted from the clock's mean arrival. With three corners loaded
+in one session that mean is taken from mixed corners (342.7 ps for ``clk``
+at SS here, against 401.8 ps at the tree stage), so this hold figure is not
+yet confirmed; sign-off times one corner at a time. Slew, capacitance and
+fanout had no violations at any corner.
+
+ECO stage
+---------
+
+The first ECO run on the block's routed database stopped in
+``repair_design`` with ``RSZ-0074``: the global route that the incremental
+round took from the database's guides reached one of the three pins of
+``net5602`` (driven by ``place5602``). The stage now routes every net
+globally afresh before its incremental round; a global route writes guides
+only and leaves the detailed wires alone.

@@ -17,13 +17,16 @@ clock pin. Its figures are the ones in the table below. Since then the
 flow has been reworked for closure: placement and routing are split into
 global and detailed stages, cells are padded, scan chains keep each clock
 gate's flops together, the clock tree's branches are balanced after the
-tree and each SRAM has its own clock buffer, timing is repaired at global
+tree and each SRAM has its own clock buffer, late-capturing registers get a
+later clock of their own (useful skew), timing is repaired at global
 routing, a timing ECO stage follows detailed routing, and `make views`
-builds the hand-off views. The reworked flow has been run through global
-routing on the frozen RTL (runs "Solver regions", "Balanced clock tree"
-and "Routing demand and time"), but not yet to GDS or through `signoff
-run`. The project's own checks now include the clock report and the views
-check. Everything still open is listed below and in `signoff/pending`.
+builds the hand-off views. The reworked flow without useful skew has been
+routed in detail (run "Reworked flow, routed": no violations after 4 h 06
+min at 8 threads, setup -32.5 ps at SS on its own extraction), but not yet
+taken to GDS or through `signoff run`. With useful skew (commit `2b79f61`)
+the flow reaches -16.2 ps at global route (run "Useful skew"), and that
+database has not been routed yet. Everything still open is listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
@@ -59,22 +62,25 @@ range), so the planned size was corrected to about 100,000 cells.
 ## Closure work since the first pass
 
 These figures come from the flow stages (both corners loaded, placement or
-global-route parasitics, `func` with the test pins held), not from
-sign-off. They come from the flow as it stands at commit `64db22c` up to
-global routing, run from the power-grid database in a build folder of its
-own at 4 threads (run "Balanced clock tree", section on grouped scan
-chains, and run "Routing demand and time"). The commits after that run
-changed only the detailed-routing and ECO stages, the reports, and where
-the tree's buffer list is set.
+global-route parasitics, `func` with the test pins held), or from the ECO
+stage's own extraction with all three corners loaded, not from sign-off.
+The "Reworked flow" column is the flow at commit `ba7e149` up to global
+routing, run from the power-grid database in a build folder of its own at
+4 threads (runs "Balanced clock tree" and "Routing demand and time"), then
+routed in detail (run "Reworked flow, routed"). The "Useful skew" column is
+commit `2b79f61` from the same placement through global routing (run
+"Useful skew", second run).
 
-| Stage | Figure | First full pass | Reworked flow | Run |
-| --- | --- | --- | --- | --- |
-| Placement | WNS, TNS (ideal clocks) | -34.3 ps, -0.20 ns | -15.0 ps, -0.09 ns | Balanced clock tree |
-| Clock tree | `clk` skew and insertion at SS, with 5% derate | not measured this way | 49.2 ps and 454.1 ps (aims 40 and 350) | Balanced clock tree |
-| Clock tree | WNS, TNS, worst hold | -94.5 ps, -1.20 ns, +3.5 ps | -43.8 ps, -0.52 ns, +14.9 ps | Balanced clock tree |
-| Clock tree | hold buffers | 7,156 (run "First clock tree and routing") | 5,038 | Balanced clock tree |
-| Global route | WNS, TNS, worst hold | -120.4 ps, not recorded, -2.0 ps (no repair) | -55.1 ps, -0.51 ns, +10.0 ps (after repair) | Routing demand and time |
-| Global route | wire, overflow | 815,484 µm, 0 | 894,963 µm, 0 | Routing demand and time |
+| Stage | Figure | First full pass | Reworked flow | Useful skew | Run |
+| --- | --- | --- | --- | --- | --- |
+| Placement | WNS, TNS (ideal clocks) | -34.3 ps, -0.20 ns | -15.0 ps, -0.09 ns | same placement | Balanced clock tree |
+| Clock tree | `clk` skew and insertion at SS, with 5% derate | not measured this way | 49.2 ps and 454.1 ps (aims 40 and 350) | 114.6 ps and 519.5 ps over all sinks; 49.5 ps and 454.4 ps without the 863 delayed registers | Balanced clock tree, Useful skew |
+| Clock tree | WNS, TNS, worst hold | -94.5 ps, -1.20 ns, +3.5 ps | -43.8 ps, -0.52 ns, +14.9 ps | -16.2 ps, -0.10 ns, +10.0 ps | Balanced clock tree, Useful skew |
+| Clock tree | hold buffers | 7,156 (run "First clock tree and routing") | 5,038 | 5,634 | Balanced clock tree, Useful skew |
+| Global route | WNS, TNS, worst hold | -120.4 ps, not recorded, -2.0 ps (no repair) | -55.1 ps, -0.51 ns, +10.0 ps (after repair) | -16.2 ps, -0.04 ns, +9.5 ps (after repair) | Routing demand and time, Useful skew |
+| Global route | wire, overflow | 815,484 µm, 0 | 894,963 µm, 0 | 898,294 µm, 0 | Routing demand and time, Useful skew |
+| Detailed route | violations after pass 0, wall time | 25,077, 2 h 58 min at 12 threads | 23,584, 4 h 06 min at 8 threads, 38.6 GB | not routed | Reworked flow, routed |
+| Routed, own extraction | setup WNS and TNS at SS, hold at SS / TT / FF | -81.3 ps, -2.28 ns; -15.2 / -9.6 / -12.9 ps (sign-off) | -32.5 ps, -0.18 ns; -25.5 / -12.9 / -3.4 ps (one endpoint each, `scan_in[15]`) | not routed | Reworked flow, routed |
 
 ## RTL freeze
 
@@ -87,44 +93,39 @@ failing test that calls for it.
 
 ## Open items
 
-- No layout of the reworked flow has been routed to the end, taken to GDS
-  or through `signoff run`, so every sign-off figure in the table is still
-  the first pass's. The sign-off misses of that pass (setup -81.3 ps in
-  `func` at SS, hold -15.2 ps on scan-input paths, four clock-gate enables
-  at 0.499 ns, one clock pin at 61.0 ps of slew) stand in
-  `signoff/pending` until a run of the current flow replaces them.
-- Setup. The reworked flow reaches -55.1 ps (TNS -0.51 ns) at global route
-  after repair, in the flow's own estimate. The worst paths are still the
-  green solver's pair sum into its cofactor registers, placed on both
-  sides of exposure 1's north SRAM, with 37 ps between launch (435.0 ps)
-  and capture (397.8 ps) clocks at SS before repair, most of it the 5%
-  derate on branches that part near the root. Exclusive placement regions were tried twice and dropped
-  (run "Solver regions"); a third variant, all three solvers in boxes clear
-  of the SRAMs, is not yet tried.
-- Clock tree. Balancing brought `clk`'s skew at SS to 49.2 ps, against an
-  aim of 40 ps, and lifted insertion to 454.0 ps, against an aim of 350 ps
-  (tree stage, placement parasitics, 5% derate included). The clock report
-  is one of the project's own checks and fails on both. The balancing
-  delay buffers raised the idle clock power (8.3% idle to full load with
-  placement parasitics, against 5.5% before, limit 15%).
-- Hold buffers. With chains stitched by location only, the tree stage
-  added 11,939 hold buffers with its 15 ps margin, 6,329 of them on scan
-  inputs. With each clock gate's flops kept together in the chains, it
-  added 5,038, fewer than the first clock-tree run's 7,156, for 36% more
-  chain wire (71,347 µm).
-- Detailed routing time. The first pass took 2 h 58 min at 12 threads and
-  41.5 GB. On the padded placement the router's first pass still left
-  23,658 violations (25,077 before) and took 70 min at 8 threads (run
-  "Routing demand and time"), so padding alone does not bring routing
-  within 90 minutes. The violations are spread evenly and follow M2's
-  demand. A layer adjustment that moves a third of M2's wire upward cost
-  20 ps at global route and has not been routed.
+- No layout of the reworked flow has been taken to GDS or through
+  `signoff run`, so every sign-off figure in the table is still the first
+  pass's. The sign-off misses of that pass (setup -81.3 ps in `func` at
+  SS, hold -15.2 ps on scan-input paths, four clock-gate enables at
+  0.499 ns, one clock pin at 61.0 ps of slew) stand in `signoff/pending`
+  until a run of the current flow replaces them.
+- Setup. The reworked flow without useful skew, routed and extracted,
+  misses by 32.5 ps at SS on nine of the green solver's cofactor registers
+  (the ECO stage's own timing). Three placement-region attempts missed
+  (run "Solver regions"; the third, three solver boxes clear of the SRAMs,
+  fell to -104.3 ps at placement). Useful skew at the tree stage brings
+  global route to -16.2 ps; its worst paths are now `m_axis_tready` into
+  the output buffer's clock-gate enables, a port path that useful skew
+  leaves alone. It has not been routed.
+- Hold. On the routed database the only hold miss at each corner is
+  `scan_in[15]` into the head of the `s_axil_aclk` chain (-25.5 ps at SS
+  in the ECO stage's timing). With three corners in one session the
+  port's reference arrival mixes corners, so the figure awaits sign-off.
+- Clock tree. The balanced sinks have 49.5 ps of skew and 454.4 ps of
+  insertion at SS, against aims of 40 ps and 350 ps; with the 863
+  registers that useful skew delays, 114.6 ps and 519.5 ps. The clock
+  report fails on both. Idle to full-load power has not been measured on
+  the tree with useful skew, whose 1,688 delay buffers toggle every cycle
+  (8.3% on the balanced tree without them, limit 15%).
+- Detailed routing time. 4 h 06 min at 8 threads and 38.6 GB for the
+  reworked flow (pass 0 left 23,584 violations, two thirds on M2), against
+  an aim of 90 minutes. Cell padding took pass 0 from 25,077 to 23,584
+  violations without shortening the route. A closure iteration does not
+  fit a session with routing at this speed.
 - Timing ECO. The `eco` stage is part of `make` between routing and
-  finish. It repairs at SS, TT and FF on extracted wires, reroutes only
-  the touched nets and fails on any router violation. It has run in full
-  only on the SRAM trial's routed database (31,000 instances, two runs
-  identical at 4 threads), and in parts on the tree database of the block,
-  not yet on a routed database of the block.
+  finish. Its first run on the block's routed database stopped with
+  `RSZ-0074` in design repair; it now routes every net globally before its
+  incremental round. See run "Reworked flow, routed" for its state.
 - Hand-off views. `make views` and the views check have run only on views
   of a tree-stage database. The views are not yet committed, so sign-off's
   `rebuilt` check fails until they are built from the signed-off database.
