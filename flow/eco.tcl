@@ -165,7 +165,21 @@ global_route -critical_nets_percentage 0 -congestion_report_file $reports/7_eco_
 puts "eco: routed globally afresh in [expr {[clock seconds] - $start}] s"
 global_route -start_incremental -critical_nets_percentage 0
 est::set_parasitics_src detailed_routing
-repair_design
+# repair_design stops with RSZ-0074 on this block's routed database even after a fresh global route
+# (net5602, a four-pin net inside one routing tile), and without the incremental round it crashes. It
+# runs only where the routed database has a slew, capacitance or fanout violation at some corner, so
+# that such a violation still fails the stage rather than pass unrepaired.
+set electrical 0
+foreach corner $corners {
+  foreach check {-max_slew -max_capacitance -max_fanout} {
+    incr electrical [count_violations report_check_types $check -violators -scenes $corner]
+  }
+}
+if {$electrical > 0} {
+  repair_design
+} else {
+  puts "eco: no slew, capacitance or fanout violation at any corner, so design repair is left out"
+}
 
 # Repair setup with the test pins at 0
 # Registers and clock gates are held, because a resized one would lose the wire of its clock net and

@@ -58,7 +58,30 @@ ECO stage
 
 The first ECO run on the block's routed database stopped in
 ``repair_design`` with ``RSZ-0074``: the global route that the incremental
-round took from the database's guides reached one of the three pins of
-``net5602`` (driven by ``place5602``). The stage now routes every net
-globally afresh before its incremental round; a global route writes guides
-only and leaves the detailed wires alone.
+round took from the database's guides reached one of the three loads of
+``net5602`` (driven by ``place5602``, four pins inside one routing tile).
+A fresh global route of every net before the incremental round did not
+change that (second run, same error). In a test session with the slow
+corner alone, ``repair_design`` without the incremental round crashed, and
+``repair_timing`` inside the incremental round ran without error. The
+stage now runs ``repair_design`` only where the routed database has a slew,
+capacitance or fanout violation at some corner, so that such a violation
+would still stop the stage; this database had none.
+
+The third run (``flow/eco.tcl``, 4 threads, on the routed database above)::
+
+    eco: slow         -32.5     -175.5       9     -25.5      -25.5       1      0      0      0   (before)
+    eco: no slew, capacitance or fanout violation at any corner, so design repair is left out
+    eco: repaired in 273 s, peak 5.8 GB
+    eco: slow         -16.5      -48.9       4      19.4        0.0       0      0      0      0   (after, estimated)
+    eco: typical      129.7        0.0       0      14.1        0.0       0      0      0      0
+    eco: fast         194.5        0.0       0       6.0        0.0       0      0      0      0
+    eco: 3 cells added, 2 resized, 0 moved, 29 reconnected, 0 removed, 63 nets touched (0 clock)
+
+Setup repair by sizing and pin swaps alone (registers and clock gates
+held, no buffering) took the slow corner from -32.5 ps to -16.5 ps (13
+endpoints at the repair's 5 ps margin, 4 failing after it), and three hold
+buffers fixed the one hold miss at each corner, with the changed nets
+estimated from the global router. The detailed route of the 63 touched
+nets was still in its first pass when the session's runs were stopped, so
+this run has no routed result, no GDS and no sign-off run yet.
