@@ -123,9 +123,14 @@ failing test that calls for it.
   violations without shortening the route. A closure iteration does not
   fit a session with routing at this speed.
 - Timing ECO. The `eco` stage is part of `make` between routing and
-  finish. Its first run on the block's routed database stopped with
-  `RSZ-0074` in design repair; it now routes every net globally before its
-  incremental round. See run "Reworked flow, routed" for its state.
+  finish. On the block's routed database, `repair_design` stopped with
+  `RSZ-0074` on one net, so it now runs only where some corner has a slew,
+  capacitance or fanout violation (none there). Its third run repaired
+  setup at SS from -32.5 ps to -16.5 ps (estimated, four endpoints left,
+  sizing only) and the hold miss at every corner, with three buffers; the
+  detailed route of the 63 touched nets did not finish within the session,
+  so the stage has no routed result on the block yet (run "Reworked flow,
+  routed").
 - Hand-off views. `make views` and the views check have run only on views
   of a tree-stage database. The views are not yet committed, so sign-off's
   `rebuilt` check fails until they are built from the signed-off database.
