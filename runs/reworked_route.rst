@@ -83,5 +83,10 @@ held, no buffering) took the slow corner from -32.5 ps to -16.5 ps (13
 endpoints at the repair's 5 ps margin, 4 failing after it), and three hold
 buffers fixed the one hold miss at each corner, with the changed nets
 estimated from the global router. The detailed route of the 63 touched
-nets was still in its first pass when the session's runs were stopped, so
-this run has no routed result, no GDS and no sign-off run yet.
+nets then ran the router's first pass over the whole die, not only around
+the touched nets: after 27 minutes at 4 threads it had covered 10% of the
+die (20.6 GB), so the pass alone would take hours. It was still running
+when the session's runs were stopped, so this run has no routed result, no
+GDS and no sign-off run yet. The ECO stage as it stands does not fit a
+closure iteration on this block; its routing step is the next thing to
+shorten.

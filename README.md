@@ -127,10 +127,11 @@ failing test that calls for it.
   `RSZ-0074` on one net, so it now runs only where some corner has a slew,
   capacitance or fanout violation (none there). Its third run repaired
   setup at SS from -32.5 ps to -16.5 ps (estimated, four endpoints left,
-  sizing only) and the hold miss at every corner, with three buffers; the
-  detailed route of the 63 touched nets did not finish within the session,
-  so the stage has no routed result on the block yet (run "Reworked flow,
-  routed").
+  sizing only) and the hold miss at every corner, with three buffers. Its
+  detailed route of the 63 touched nets runs the router's first pass over
+  the whole die (10% of the die in 27 minutes at 4 threads), did not
+  finish within the session, and so the stage has no routed result on the
+  block yet (run "Reworked flow, routed").
 - Hand-off views. `make views` and the views check have run only on views
   of a tree-stage database. The views are not yet committed, so sign-off's
   `rebuilt` check fails until they are built from the signed-off database.
