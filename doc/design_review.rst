@@ -209,8 +209,9 @@ was not changed for any of them.
        pins leave M2 room for their vias. Scan chains keep the flops of one
        clock gate together, which cuts the hold buffers on shift paths.
        Each router pass writes its violations, and a routing-demand map is
-       drawn from global routing.
-     - run "Routing demand and time"
+       drawn from global routing. Not yet fixed: the reworked flow left
+       23,584 violations after pass 0 and took 4 h 06 min at 8 threads.
+     - runs "Routing demand and time" and "Reworked flow, routed"
    * - P8
      - Repair at global routing was turned off after one pass ran past 20
        minutes.
