@@ -98,7 +98,7 @@ $(B)/7_route.odb: $(B)/keys/route | $(B)/7_global_route.odb
 eco: $(B)/7_eco.odb
 $(B)/7_eco.odb: $(B)/keys/eco | $(B)/7_route.odb
 	@echo "make: eco ($(KEY_eco))"
-	THREADS=4 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/7_eco.log | grep --line-buffered -E '^(eco:|Error|\[ERROR)'
+	THREADS=12 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/7_eco.log | grep --line-buffered -E '^(eco:|Error|\[ERROR)'
 
 finish: $(B)/final.gds
 $(B)/final.gds: $(B)/keys/finish | $(B)/7_eco.odb

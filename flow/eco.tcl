@@ -4,8 +4,10 @@ source flow/settings.tcl
 
 # Pin the thread count
 # The count is fixed here rather than taken from THREADS, so that a change to it reruns the stage
-# and the same database always comes out.
-set_thread_count 4
+# and the same database always comes out. The detailed router's first pass after a repair walks the
+# whole die even where only a few nets changed (about 10% of it in 14 minutes at 4 threads on the
+# block's routed database), so the stage takes 12 threads and runs beside nothing else.
+set_thread_count 12
 
 # Extract a database in a session of its own
 # Extraction rewrites every wire and drops the router's patches, so the session that writes
