@@ -94,11 +94,15 @@ $(B)/7_route.odb: $(B)/keys/route | $(B)/7_global_route.odb
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/logs/7_route.log | grep --line-buffered -E '^(route:|Error|\[ERROR)'
 
 # Timing ECO on the routed database
-# Its thread count is fixed, so that the repair repeats exactly whatever THREADS the rest of the build uses.
+# Its thread count is fixed in the script, so that the repair repeats exactly whatever THREADS the rest of the
+# build uses. It runs in three sessions (repair, detailed route, report), so that the router's session holds no
+# timing data.
 eco: $(B)/7_eco.odb
 $(B)/7_eco.odb: $(B)/keys/eco | $(B)/7_route.odb
 	@echo "make: eco ($(KEY_eco))"
-	THREADS=12 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/7_eco.log | grep --line-buffered -E '^(eco:|Error|\[ERROR)'
+	ECO_PHASE=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/7_eco.log | grep --line-buffered -E '^(eco:|Error|\[ERROR)'
+	ECO_PHASE=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/7_eco_route.log | grep --line-buffered -E '^(eco:|Error|\[ERROR)'
+	ECO_PHASE=report $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/7_eco_report.log | grep --line-buffered -E '^(eco:|Error|\[ERROR)'
 
 finish: $(B)/final.gds
 $(B)/final.gds: $(B)/keys/finish | $(B)/7_eco.odb

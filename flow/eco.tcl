@@ -9,6 +9,21 @@ source flow/settings.tcl
 # block's routed database), so the stage takes 12 threads and runs beside nothing else.
 set_thread_count 12
 
+# Phases
+# The stage runs in three sessions: 'repair' times the extracted routed database, repairs it and routes
+# the changed nets globally; 'route' routes them in detail and fills the rows; 'report' extracts the
+# result and times it. The detailed router takes most of the machine's memory, so it runs in a session
+# that holds no timing data.
+set phase repair
+if {[info exists ::env(ECO_PHASE)]} {
+  set phase $::env(ECO_PHASE)
+}
+if {$phase ni {repair route report} && ![info exists ::env(ECO_EXTRACT)]} {
+  error "eco: unknown phase $phase (repair, route or report)"
+}
+set repaired_db $build/7_eco_repaired.odb
+set state_file $build/7_eco_state.tcl
+
 # Extract a database in a session of its own
 # Extraction rewrites every wire and drops the router's patches, so the session that writes
 # 7_eco.odb never extracts before it has written its database.
@@ -88,26 +103,24 @@ proc report_corners {file title} {
   close $report
 }
 
-# Extract the routed database
-set route_spef $build/7_eco_route.spef
-extract $build/7_route.odb $route_spef
-
-# Load the routed database at every corner
+# Load a database at every corner
 # ASAP7 has one set of extraction rules, so the same parasitics serve all three corners. The
 # constraints go in ahead of them, because a port load set after read_spef is timed wrongly.
 set corners {slow typical fast}
-read_db $build/7_route.odb
-read_libraries $corners
-set_parasitics
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $route_spef
+proc load_timing {database spef} {
+  global corners sdc_file dont_use
+  read_db $database
+  read_libraries $corners
+  set_parasitics
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  set_dont_use $dont_use
+  puts "eco: read $database, [llength [[ord::get_db_block] getInsts]] instances, peak [peak_memory]"
 }
-set_dont_use $dont_use
-set block [ord::get_db_block]
-puts "eco: read $build/7_route.odb, [llength [$block getInsts]] instances, peak [peak_memory]"
 
 # Note the nets that connect pins without a wire
 proc open_nets {} {
@@ -120,6 +133,111 @@ proc open_nets {} {
   }
   return $open
 }
+
+# Report phase: extract the routed result and time it
+if {$phase eq "report"} {
+  set eco_spef $build/7_eco.spef
+  extract $build/7_eco.odb $eco_spef
+  load_timing $build/7_eco.odb $eco_spef
+  report_corners $reports/7_eco_after.txt "after the repair and routing, from $build/7_eco.odb and $eco_spef"
+  puts "eco: done, peak [peak_memory]"
+  exit
+}
+
+# Route phase: route the changed nets in detail and fill the rows
+if {$phase eq "route"} {
+  read_db $repaired_db
+  source $state_file
+  set block [ord::get_db_block]
+  puts "eco: read $repaired_db, $touched_count nets to route, peak [peak_memory]"
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  # Take up the wires of the named nets
+  # An incremental detailed route keeps every existing wire as it is, so a net must lose its wire to
+  # be routed anew.
+  proc take_up {names} {
+    set taken 0
+    foreach name $names {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr taken
+      }
+    }
+    return $taken
+  }
+
+  if {$touched_count == 0} {
+    puts "eco: no net changed, so detailed routing is left out"
+  } else {
+    # The router can stop with DRT-1231 on a pin of an untouched net beside a new cell. Those nets
+    # then lose their wires too and the router runs again, three times at most.
+    set start [clock seconds]
+    for {set attempt 1} {1} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+      set log [utl::teeStringEnd]
+      if {!$failed} {
+        break
+      }
+      if {$message ne "DRT-1231" || $attempt == 3} {
+        error "eco: detailed routing stopped on attempt $attempt ($message)"
+      }
+      set nets {}
+      foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+        set split [string last / $pin]
+        set owner [string range $pin 0 [expr {$split - 1}]]
+        set terminal [string range $pin [expr {$split + 1}] end]
+        if {[catch {
+          if {$owner eq "PIN"} {
+            lappend nets [[[$block findBTerm $terminal] getNet] getName]
+          } else {
+            lappend nets [[[[$block findInst $owner] findITerm $terminal] getNet] getName]
+          }
+        }]} {
+          error "eco: DRT-1231 names $pin, which is no connected pin of the database"
+        }
+      }
+      set taken [take_up [lsort -unique $nets]]
+      if {$taken == 0} {
+        error "eco: DRT-1231 on attempt $attempt, on nets that have no wires left to take up"
+      }
+      puts "eco: DRT-1231 on attempt $attempt, [llength $nets] pins without access, $taken more wires taken up"
+    }
+    set violations [detailed_route_num_drvs]
+    puts "eco: routed in [expr {[clock seconds] - $start}] s on attempt $attempt, $violations violations,\
+      peak [peak_memory]"
+    if {$violations > 0} {
+      error "eco: $violations routing violations remain, see $reports/7_eco_drc.rpt"
+    }
+  }
+
+  # Check that every net that had a wire before the repair has one now
+  set open {}
+  foreach name [open_nets] {
+    if {$name ni $open_before} {
+      lappend open $name
+    }
+  }
+  if {[llength $open] > 0} {
+    error "eco: [llength $open] nets without wires after routing, such as [lindex $open 0]"
+  }
+
+  # Fill the rows
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+
+  write_db $build/7_eco.odb
+  puts "eco: wrote $build/7_eco.odb, peak [peak_memory]"
+  exit
+}
+
+# Repair phase: extract and time the routed database
+set route_spef $build/7_eco_route.spef
+extract $build/7_route.odb $route_spef
+load_timing $build/7_route.odb $route_spef
+set block [ord::get_db_block]
 
 set open_before [open_nets]
 puts "eco: [llength $open_before] nets without wires before the repair"
@@ -274,98 +392,33 @@ foreach name [dict keys $cells] {
 # Take up the wires of those nets
 # An incremental detailed route keeps every existing wire as it is, so a changed net must lose its
 # wire to be routed anew. The repair has already taken up most of them.
-proc take_up {names} {
-  set taken 0
-  foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr taken
-    }
-  }
-  return $taken
-}
-
 set clock_nets 0
+set taken 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
     incr clock_nets
   }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
 }
-set taken [take_up [dict keys $touched]]
 puts "eco: $counts(added) cells added, $counts(resized) resized, $counts(moved) moved, $counts(reconnected) reconnected,\
   [dict size $cells] removed, [dict size $touched] nets touched ($clock_nets clock), $taken more wires taken up"
 
 # Route the touched nets globally
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 
-# Route them in detail
-# The router can stop with DRT-1231 on a pin of an untouched net beside a new cell. Those nets then
-# lose their wires too and the router runs again, three times at most.
-set start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$message ne "DRT-1231" || $attempt == 3} {
-    error "eco: detailed routing stopped on attempt $attempt ($message)"
-  }
-  set nets {}
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-    set split [string last / $pin]
-    set owner [string range $pin 0 [expr {$split - 1}]]
-    set terminal [string range $pin [expr {$split + 1}] end]
-    if {[catch {
-      if {$owner eq "PIN"} {
-        lappend nets [[[$block findBTerm $terminal] getNet] getName]
-      } else {
-        lappend nets [[[[$block findInst $owner] findITerm $terminal] getNet] getName]
-      }
-    }]} {
-      error "eco: DRT-1231 names $pin, which is no connected pin of the database"
-    }
-  }
-  set taken [take_up [lsort -unique $nets]]
-  if {$taken == 0} {
-    error "eco: DRT-1231 on attempt $attempt, on nets that have no wires left to take up"
-  }
-  puts "eco: DRT-1231 on attempt $attempt, [llength $nets] pins without access, $taken more wires taken up"
-}
-set violations [detailed_route_num_drvs]
-puts "eco: routed in [expr {[clock seconds] - $start}] s on attempt $attempt, $violations violations,\
-  peak [peak_memory]"
-
-# Check the routing
-if {$violations > 0} {
-  error "eco: $violations routing violations remain, see $reports/7_eco_drc.rpt"
-}
-set open {}
-foreach name [open_nets] {
-  if {$name ni $open_before} {
-    lappend open $name
-  }
-}
-if {[llength $open] > 0} {
-  error "eco: [llength $open] nets without wires after routing, such as [lindex $open 0]"
-}
-
-# Fill the rows
-filler_placement $fill_cells
-global_connect
-check_placement
-
-write_db $build/7_eco.odb
-puts "eco: wrote $build/7_eco.odb"
-
-# Report the routed result
-set eco_spef $build/7_eco.spef
-extract $build/7_eco.odb $eco_spef
-foreach corner $corners {
-  read_spef -corner $corner $eco_spef
-}
-report_corners $reports/7_eco_after.txt "after the repair and routing, from $build/7_eco.odb and $eco_spef"
-puts "eco: done, peak [peak_memory]"
+# Hand the database to the route phase
+# The guides of the global route are kept in the database.
+write_db $repaired_db
+set channel [open $state_file w]
+puts $channel "# Generated by flow/eco.tcl in its repair phase for its route phase"
+puts $channel [list set open_before $open_before]
+puts $channel [list set touched_count [dict size $touched]]
+close $channel
+puts "eco: wrote $repaired_db, peak [peak_memory]"
