@@ -171,8 +171,14 @@ was not changed for any of them.
      - serious
      - The ``eco`` stage repairs setup and hold at every corner on the
        extracted routed database, routes only the touched nets again,
-       and fails on any router violation or illegal placement.
-     - ``eco`` stage log of the closing run
+       and fails on any router violation or illegal placement. It runs in
+       three sessions (repair, detailed route, report), so that the
+       router's session holds no timing data. Not yet fixed: the router's
+       first pass after a repair walks the whole die, and on the routed
+       useful-skew layout it took 1 h 04 min at 12 threads and left 1,636
+       violations where 16 nets had changed, so the stage has not yet
+       ended on the block.
+     - run "Useful skew, routed"; ``eco`` stage log of the closing run
    * - P4
      - Hold from ``scan_in`` into the first flop of a chain missed by
        up to 15.2 ps, about the gap between placement estimates and
@@ -210,8 +216,11 @@ was not changed for any of them.
        clock gate together, which cuts the hold buffers on shift paths.
        Each router pass writes its violations, and a routing-demand map is
        drawn from global routing. Not yet fixed: the reworked flow left
-       23,584 violations after pass 0 and took 4 h 06 min at 8 threads.
-     - runs "Routing demand and time" and "Reworked flow, routed"
+       23,584 violations after pass 0 and took 4 h 06 min at 8 threads;
+       with useful skew it left 24,047 and took 2 h 40 min at 12 threads,
+       against the 90 minutes aimed at.
+     - runs "Routing demand and time", "Reworked flow, routed" and
+       "Useful skew, routed"
    * - P8
      - Repair at global routing was turned off after one pass ran past 20
        minutes.

@@ -222,3 +222,13 @@ Area is the die.
      - not reached
      - 244.08 x 164.16
      - `Useful skew <useful_skew.rst>`_
+   * - Useful skew, routed
+     - frozen RTL, 102,485 cells
+     - detailed route, sign-off (ECO stage stopped)
+     - -0.9 (own extraction)
+     - -0.00
+     - 4.1 (own extraction)
+     - 0
+     - 0 (24,047 in pass 0)
+     - 244.08 x 164.16
+     - `Useful skew, routed <useful_skew_route.rst>`_

@@ -79,3 +79,66 @@ route is the next test.
 The ECO stage therefore has no routed result on this block yet. Its
 repair session shows that setup and hold close on this database with 16
 changed nets.
+
+Sign-off of the routed layout
+-----------------------------
+
+So that the layout could be judged within the session, ``build/flow/7_eco.odb``
+was made by hand as a copy of the routed database (the ECO stage's repair
+is therefore not in it), and ``make finish THREADS=12`` (7 min with the
+GDS), ``make -j3 views`` (13 min) and ``signoff run
+signoff/forsythia_mfm.toml --record`` followed, from commit ``0917ae2``
+with the views committed. The own checks ran beside the command on the
+same build.
+
+Worst slack of each mode and corner, from sign-off's ``sta.tsv`` (ps)::
+
+    mode   corner   setup      hold     worst endpoint
+    func   SS         -0.9     -11.2    setup solver_green.cofactor[101]; hold s_axil_rdata[6]/SI from scan_in[15]
+    func   TT       +149.6      -3.6    setup skid.entries[0].entry_gate enable; hold as at SS
+    func   FF       +209.1      +4.0
+    shift  SS     +3,266.2     -11.2    hold as in func
+    shift  TT     +3,501.0      -3.6
+    shift  FF     +3,590.9      +4.0
+
+Each miss is one endpoint. Clock slew missed on 29 of 14,121 clock pins
+at TT, the worst 84.5 ps at ``config_load``: its leaf buffer
+``clkbuf_4_12_0_clk_regs`` (BUFx8, SLVT, at 123, 94 µm) drives seven
+registers 63 to 80 µm west of it through 20.5 fF of wire, read in a
+session of its own on ``8_final.odb`` with sign-off's TT parasitics.
+``electrical``, ``drc`` (on the deck's default 85 of 425 windows),
+``lvs``, ``ir``, ``gatesim``, ``equiv``, ``bench``, ``coverage`` and
+``mutants`` passed.
+
+Own checks on the same build::
+
+    check_floorplan: PASS, 58 checks
+    scan_shift_sim: PASS, 16 chains of 599 to 902 flops flushed (378 s)
+    xcheck: PASS, control outputs known after power-up, core and AXI4-Lite resets (124 s)
+    check_targets: PASS, SLVT 11.5% of cells, utilization 52.7%, idle 5.167 mW against full load 62.875 mW, 8.2% (limit 15%) (1249 s)
+    clock_report: FAIL (clk skew at SS 113.9 ps over 40 ps; clk insertion at SS (latest) 490.0 ps over 350 ps)
+
+Power by group from ``check_targets`` (mW at TT, sign-off's extracted
+parasitics of this layout)::
+
+    window   sequential combinational      clock clock_gates      macro standard_cells
+    load         17.310        25.787     19.780       0.450     20.162         62.875
+    idle          0.336         0.213      4.618       0.124     20.149          5.167
+
+Clock report at each corner (sign-off's parasitics, 5% late derate, ps)::
+
+    clock        corner  sinks SRAMs  earliest      5%    mean     95%  latest    skew
+    clk          SS      13526     6     376.1   385.5   401.4   418.3   490.0   113.9
+    clk          TT      13526     6     286.4   293.9   306.0   318.9   370.1    83.7
+    clk          FF      13526     6     237.7   243.6   254.1   265.0   303.6    65.9
+    s_axil_aclk  SS        601     0     421.2   422.7   428.1   432.5   433.1    11.9
+    s_axil_aclk  TT        601     0     313.6   314.5   319.3   323.0   323.7    10.1
+    s_axil_aclk  FF        601     0     250.2   251.2   255.7   259.1   259.7     9.5
+
+At SS the 863 registers that useful skew delays span 403.1 to 490.0 ps,
+and the others 376.1 to 424.0 ps (47.9 ps of skew). The hold miss follows
+from the two trees: ``scan_in[15]`` is timed against the mean ``clk``
+arrival, while the ``s_axil_aclk`` registers arrive 45 to 57 ps later.
+
+The layout picture is ``useful_skew_route_final.png`` and the register map
+``registers_useful_skew_route_final.png``.

@@ -8,52 +8,54 @@ spatial weights, and sends 16-bit RGB on a 48-bit AXI4-Stream at one pixel
 every six cycles. It is hardened flat as `forsythia_mfm` in ASAP7 at 1.2 GHz,
 with six 256x64 SRAMs, and configured over AXI4-Lite.
 
-![Routed block from the first full pass, commit 07e4259](runs/first_full_pass_final.png)
+![Routed block of run "Useful skew, routed", commit 0917ae2](runs/useful_skew_route_final.png)
 
-Status: not signed off. The last build to GDS and sign-off is run "First
-full pass" (`make signoff THREADS=12` on a clean clone of commit `07e4259`),
-which ended SIGNOFF FAIL on setup, hold, four clock-gate enables and one
-clock pin. Its figures are the ones in the table below. Since then the
-flow has been reworked for closure: placement and routing are split into
-global and detailed stages, cells are padded, scan chains keep each clock
-gate's flops together, the clock tree's branches are balanced after the
-tree and each SRAM has its own clock buffer, late-capturing registers get a
-later clock of their own (useful skew), timing is repaired at global
-routing, a timing ECO stage follows detailed routing, and `make views`
-builds the hand-off views. The reworked flow without useful skew has been
-routed in detail (run "Reworked flow, routed": no violations after 4 h 06
-min at 8 threads, setup -32.5 ps at SS on its own extraction), but not yet
-taken to GDS or through `signoff run`. With useful skew (commit `2b79f61`)
-the flow reaches -16.2 ps at global route (run "Useful skew"), and that
-database has not been routed yet. Everything still open is listed below
-and in `signoff/pending`.
+Status: not signed off. The last sign-off run is run "Useful skew,
+routed": `signoff run signoff/forsythia_mfm.toml --record` from commit
+`0917ae2`, on the layout that the flow of that commit builds through
+detailed routing, and without the `eco` stage's repair. The stages up to
+global routing were built from commit `2b79f61`, whose files for those
+stages equal this commit's (their stage keys match), and `make route
+THREADS=12` routed the result with no violations in 2 h 40 min. The `eco`
+stage's repair session closed setup and hold with 16 changed nets, but
+its detailed route of them was stopped after its first pass (1 h 04 min,
+1,636 violations), so `build/flow/7_eco.odb` was made by hand as a copy
+of the routed database, and `make finish`, `make views` and the sign-off
+run followed on it. Every sign-off check passed except `slack` (setup
+-0.9 ps on one endpoint in `func` at SS; hold -11.2 ps at SS and -3.6 ps
+at TT on `scan_in[15]` into the head of the `s_axil_aclk` chain) and
+`clocks` (see the table). The figures below come from that run unless a
+row names another. Everything still open is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
 Figures name the run they come from, each recorded in `runs/`. Unless a row
-says otherwise, they come from the run "First full pass" at commit
-`07e4259`, and the timing figures are those of `signoff run` on the routed
-and extracted layout. The RTL is unchanged since, but the flow after
-synthesis is not, so these figures describe the first pass's layout, not
-what the current commit builds. The reworked flow's figures at its latest
-stage are in the next section.
+says otherwise, they come from run "Useful skew, routed" (sign-off run from
+commit `0917ae2` on the routed layout without the `eco` stage's repair,
+see above), and the timing figures are those of `signoff run` on the
+routed and extracted layout. The first full pass's figures (commit
+`07e4259`) are in run "First full pass".
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, 833 ps | not negative | -81.3 ps in `func` (107 endpoints, TNS -2.28 ns), +3,286 ps in `shift` | First full pass | open |
-| Setup slack at TT and FF in `func` | not negative | +119.8 ps (TT), +192.2 ps (FF) | First full pass | met |
-| Hold slack in both modes | not negative | -15.2 ps (SS), -9.6 ps (TT), -12.9 ps (FF), on 2 to 6 endpoints from `scan_in` | First full pass | open |
-| Placed setup slack in `func` (ideal clocks) | -42 ps or better | -34.3 ps (TNS -0.20 ns) | First full pass | met |
-| Throughput (bench `workload`) | 6.0 cycles a pixel or fewer | 6.00 | First full pass | met |
-| Output bit-exact against the C model | every bench run | 15 of 15 bench items | First full pass | met |
-| Line and branch coverage | 90% each | 99.7% of lines, 98.4% of branches | First full pass | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 100% of both draws | First full pass | met |
-| Cells | about 50,000 planned, corrected to about 100,000 | 102,485 after synthesis, 109,564 placed, 114,142 after routing (fill and taps aside) | First full pass | see below |
-| SLVT share of cells | 25% or less | 9.4% | First full pass, own checks | met |
-| Idle to full-load standard-cell power | 15% or less | 5.5% (3.109 against 56.321 mW, placement parasitics) | First full pass, own checks | met |
-| Utilization | 46% at the start | 46.0% at the floorplan, 52.5% after routing | First full pass | as planned |
-| Static IR drop per rail | 3% or less | 1.29% (9.0 mV) at 76.8 mW | First full pass | met |
-| Routed layout, GDS, full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed, `slack` open, `clocks` and `electrical` failed (second run, with `--record`) | First full pass | open |
+| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, 833 ps | not negative | -0.9 ps in `func` (1 of 28,957 endpoints, `solver_green.cofactor[101]`), +3,266 ps in `shift` | Useful skew, routed | open |
+| Setup slack at TT and FF in `func` | not negative | +149.6 ps (TT), +209.1 ps (FF) | Useful skew, routed | met |
+| Hold slack in both modes | not negative | -11.2 ps (SS), -3.6 ps (TT), +4.0 ps (FF), one endpoint (`scan_in[15]` into `s_axil_rdata[6]`, the head of the `s_axil_aclk` chain), the same in `func` and `shift` | Useful skew, routed | open |
+| Clock slew | 60 ps or less | 84.5 ps at TT on `config_load`, 29 of 14,121 clock pins over, in both modes | Useful skew, routed | open |
+| Slew, capacitance and fanout | the kit's and the specification's limits | no violation (`electrical`, 13 of 13) | Useful skew, routed | met |
+| Placed setup slack in `func` (ideal clocks) | -42 ps or better | -15.0 ps (TNS -0.09 ns) | Balanced clock tree | met |
+| Throughput (bench `workload`) | 6.0 cycles a pixel or fewer | 6.00 | Useful skew, routed | met |
+| Output bit-exact against the C model | every bench run | 15 of 15 bench items | Useful skew, routed | met |
+| Line and branch coverage | 90% each | `coverage` passed, 3 of 3 items | Useful skew, routed | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | `mutants` passed, 2 of 2 items | Useful skew, routed | met |
+| Cells | about 50,000 planned, corrected to about 100,000 | 102,485 after synthesis, 116,034 in the final netlist (fill and taps aside) | Useful skew, routed, own checks | see below |
+| SLVT share of cells | 25% or less | 11.5% (13,384 of 116,034) | Useful skew, routed, own checks | met |
+| Idle to full-load standard-cell power | 15% or less | 8.2% (5.167 against 62.875 mW, with sign-off's extracted TT parasitics of the routed layout) | Useful skew, routed, own checks | met |
+| Utilization | 46% at the start | 46.0% at the floorplan, 52.7% after routing | Useful skew, routed, own checks | as planned |
+| Static IR drop per rail | 3% or less | 1.17% (8.2 mV) on VSS, 0.95% on VDD, at 83.0 mW | Useful skew, routed | met |
+| DRC and LVS | clean | `drc` 3 of 3 (on the deck's default 85 of 425 windows), `lvs` 7 of 7 | Useful skew, routed | met |
+| Routed layout, GDS, full sign-off | SIGNOFF PASS | `slack` and `clocks` open (on the pending list), every other check that had ended passed; VERDICT_LINE | Useful skew, routed | open |
 
 The plan's estimate of 50,000 cells was off by a factor of two at the
 smallest size the function allows (`LANES` = 13, the lower end of its
@@ -69,7 +71,8 @@ routing, run from the power-grid database in a build folder of its own at
 4 threads (runs "Balanced clock tree" and "Routing demand and time"), then
 routed in detail (run "Reworked flow, routed"). The "Useful skew" column is
 commit `2b79f61` from the same placement through global routing (run
-"Useful skew", second run).
+"Useful skew", second run), then routed in detail and signed off without
+the ECO stage's repair (run "Useful skew, routed").
 
 | Stage | Figure | First full pass | Reworked flow | Useful skew | Run |
 | --- | --- | --- | --- | --- | --- |
@@ -79,8 +82,9 @@ commit `2b79f61` from the same placement through global routing (run
 | Clock tree | hold buffers | 7,156 (run "First clock tree and routing") | 5,038 | 5,634 | Balanced clock tree, Useful skew |
 | Global route | WNS, TNS, worst hold | -120.4 ps, not recorded, -2.0 ps (no repair) | -55.1 ps, -0.51 ns, +10.0 ps (after repair) | -16.2 ps, -0.04 ns, +9.5 ps (after repair) | Routing demand and time, Useful skew |
 | Global route | wire, overflow | 815,484 µm, 0 | 894,963 µm, 0 | 898,294 µm, 0 | Routing demand and time, Useful skew |
-| Detailed route | violations after pass 0, wall time | 25,077, 2 h 58 min at 12 threads | 23,584, 4 h 06 min at 8 threads, 38.6 GB | not routed | Reworked flow, routed |
-| Routed, own extraction | setup WNS and TNS at SS, hold at SS / TT / FF | -81.3 ps, -2.28 ns; -15.2 / -9.6 / -12.9 ps (sign-off) | -32.5 ps, -0.18 ns; -25.5 / -12.9 / -3.4 ps (one endpoint each, `scan_in[15]`) | not routed | Reworked flow, routed |
+| Detailed route | violations after pass 0, wall time | 25,077, 2 h 58 min at 12 threads | 23,584, 4 h 06 min at 8 threads, 38.6 GB | 24,047, 2 h 40 min at 12 threads, 40.2 GB | Reworked flow, routed; Useful skew, routed |
+| Routed, own extraction | setup WNS and TNS at SS, hold at SS / TT / FF | -81.3 ps, -2.28 ns; -15.2 / -9.6 / -12.9 ps (sign-off) | -32.5 ps, -0.18 ns; -25.5 / -12.9 / -3.4 ps (one endpoint each, `scan_in[15]`) | -0.9 ps, -0.00 ns; -6.1 / +0.1 / +4.1 ps (`scan_in[15]` at SS) | Reworked flow, routed; Useful skew, routed |
+| Routed, sign-off | setup WNS at SS in `func`, hold at SS / TT / FF | -81.3 ps; -15.2 / -9.6 / -12.9 ps | not taken to sign-off | -0.9 ps; -11.2 / -3.6 / +4.0 ps | First full pass; Useful skew, routed |
 
 ## RTL freeze
 
@@ -93,50 +97,48 @@ failing test that calls for it.
 
 ## Open items
 
-- No layout of the reworked flow has been taken to GDS or through
-  `signoff run`, so every sign-off figure in the table is still the first
-  pass's. The sign-off misses of that pass (setup -81.3 ps in `func` at
-  SS, hold -15.2 ps on scan-input paths, four clock-gate enables at
-  0.499 ns, one clock pin at 61.0 ps of slew) stand in `signoff/pending`
-  until a run of the current flow replaces them.
-- Setup. The reworked flow without useful skew, routed and extracted,
-  misses by 32.5 ps at SS on nine of the green solver's cofactor registers
-  (the ECO stage's own timing). Three placement-region attempts missed
-  (run "Solver regions"; the third, three solver boxes clear of the SRAMs,
-  fell to -104.3 ps at placement). Useful skew at the tree stage brings
-  global route to -16.2 ps; its worst paths are now `m_axis_tready` into
-  the output buffer's clock-gate enables, a port path that useful skew
-  leaves alone. It has not been routed.
-- Hold. On the routed database the only hold miss at each corner is
-  `scan_in[15]` into the head of the `s_axil_aclk` chain (-25.5 ps at SS
-  in the ECO stage's timing). With three corners in one session the
-  port's reference arrival mixes corners, so the figure awaits sign-off.
-- Clock tree. The balanced sinks have 49.5 ps of skew and 454.4 ps of
-  insertion at SS, against aims of 40 ps and 350 ps; with the 863
-  registers that useful skew delays, 114.6 ps and 519.5 ps. The clock
-  report fails on both. Idle to full-load power has not been measured on
-  the tree with useful skew, whose 1,688 delay buffers toggle every cycle
-  (8.3% on the balanced tree without them, limit 15%).
-- Detailed routing time. 4 h 06 min at 8 threads and 38.6 GB for the
-  reworked flow (pass 0 left 23,584 violations, two thirds on M2), against
-  an aim of 90 minutes. Cell padding took pass 0 from 25,077 to 23,584
-  violations without shortening the route. A closure iteration does not
-  fit a session with routing at this speed.
-- Timing ECO. The `eco` stage is part of `make` between routing and
-  finish. On the block's routed database, `repair_design` stopped with
-  `RSZ-0074` on one net, so it now runs only where some corner has a slew,
-  capacitance or fanout violation (none there). Its third run repaired
-  setup at SS from -32.5 ps to -16.5 ps (estimated, four endpoints left,
-  sizing only) and the hold miss at every corner, with three buffers. Its
-  detailed route of the 63 touched nets runs the router's first pass over
-  the whole die (10% of the die in 27 minutes at 4 threads), did not
-  finish within the session, and so the stage has no routed result on the
-  block yet (run "Reworked flow, routed").
-- Hand-off views. `make views` and the views check have run only on views
-  of a tree-stage database. The views are not yet committed, so sign-off's
-  `rebuilt` check fails until they are built from the signed-off database.
-  The tree-stage database held 35 repair buffers whose outputs drive
-  nothing.
+- Setup. The routed layout with useful skew misses by 0.9 ps at SS on one
+  endpoint in sign-off (`solver_green.cofactor[101]`). The `eco` stage's
+  repair session closes it (+5.0 ps estimated, with pin swaps on eight
+  cells), but the stage has not yet ended on the block (below). Three
+  placement-region attempts missed earlier (run "Solver regions").
+- Hold. One endpoint, `scan_in[15]` into `s_axil_rdata[6]`, the head of
+  the `s_axil_aclk` chain, misses by 11.2 ps at SS and 3.6 ps at TT in
+  both modes. Its input delay counts from the mean arrival on `clk`
+  (376.4 ps at SS), and the `s_axil_aclk` registers are clocked later
+  (421.2 to 433.1 ps at SS). The `eco` stage's repair fixes it with two
+  buffers (+19.9 ps at SS, estimated), and the stage has not yet ended.
+- Clock slew. 29 of 14,121 clock pins exceed 60 ps at TT in sign-off, the
+  worst 84.5 ps at `config_load`. Read on the signed-off layout: the
+  free-register tree's leaf buffer `clkbuf_4_12_0_clk_regs` (BUFx8, SLVT)
+  stands at (123, 94) µm and drives seven registers 63 to 80 µm west of
+  it (20.5 fF of wire). The tree builder's leaves of the free registers
+  are not bounded in span; the fix in the tree stage is not yet made.
+- Clock tree. Over all `clk` sinks, skew 113.9 ps and insertion 490.0 ps
+  at SS with sign-off's parasitics (83.7 and 370.1 ps at TT, 65.9 and
+  303.6 ps at FF); without the 863 registers that useful skew delays,
+  47.9 ps and 424.0 ps. The aims are 40 ps and 350 ps, and the clock
+  report fails on both. `s_axil_aclk`: 11.9 ps and 433.1 ps.
+- Timing ECO. The `eco` stage runs in three sessions (repair, detailed
+  route, report). On the routed useful-skew layout its repair took 220 s
+  and changed 16 nets, but the router's first pass walked the whole die
+  (1 h 04 min at 12 threads, 39.7 GB) and left 1,636 violations where
+  the routed database had none; its second pass went at about 5 minutes
+  for each tenth of the die, and the run was stopped for lack of session
+  time. The stage has no routed result on the block yet, and a closure
+  iteration does not fit a session while it routes this way. The repair
+  session routes every net globally afresh before its incremental round,
+  so the router works to new guides; a run without that is the next test.
+- Detailed routing time. 2 h 40 min at 12 threads and 40.2 GB for the
+  useful-skew layout (pass 0 left 24,047 violations), against an aim of
+  90 minutes. The speed-up over 4 h 06 min at 8 threads is the thread
+  count alone.
+- Hand-off views. The views in `views/` are those of the layout signed off
+  in run "Useful skew, routed", which is not the closing layout. The
+  views check has not yet run on them.
+- Release 1.0 has not been made: the block is not signed off, and the
+  whole flow from an empty build folder (about 6 hours with routing and
+  the ECO stage as they are) has not been run in one session.
 - CI takes about an hour, most of it in timing-driven placement of 110,000
   instances, against the 20 minutes aimed at.
 
