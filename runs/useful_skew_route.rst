@@ -142,3 +142,8 @@ arrival, while the ``s_axil_aclk`` registers arrive 45 to 57 ps later.
 
 The layout picture is ``useful_skew_route_final.png`` and the register map
 ``registers_useful_skew_route_final.png``.
+
+The command ended ``SIGNOFF OPEN forsythia_mfm (not signed off): 27
+passed; open: slack, clocks; not applicable: frozen, antenna, levels,
+faults, record`` after 2,504 s (the ``routing`` check was the last), and
+``--record`` renewed ``runs/signoff.csv`` from it.

@@ -21,10 +21,11 @@ stage's repair session closed setup and hold with 16 changed nets, but
 its detailed route of them was stopped after its first pass (1 h 04 min,
 1,636 violations), so `build/flow/7_eco.odb` was made by hand as a copy
 of the routed database, and `make finish`, `make views` and the sign-off
-run followed on it. Every sign-off check passed except `slack` (setup
--0.9 ps on one endpoint in `func` at SS; hold -11.2 ps at SS and -3.6 ps
-at TT on `scan_in[15]` into the head of the `s_axil_aclk` chain) and
-`clocks` (see the table). The figures below come from that run unless a
+run followed on it. It ended SIGNOFF OPEN: 27 checks passed, and the two
+open ones are on the pending list: `slack` (setup -0.9 ps on one endpoint
+in `func` at SS; hold -11.2 ps at SS and -3.6 ps at TT on `scan_in[15]`
+into the head of the `s_axil_aclk` chain) and `clocks` (clock slew 84.5
+ps at TT against 60 ps). The figures below come from that run unless a
 row names another. Everything still open is listed below and in
 `signoff/pending`.
 
@@ -47,15 +48,15 @@ routed and extracted layout. The first full pass's figures (commit
 | Placed setup slack in `func` (ideal clocks) | -42 ps or better | -15.0 ps (TNS -0.09 ns) | Balanced clock tree | met |
 | Throughput (bench `workload`) | 6.0 cycles a pixel or fewer | 6.00 | Useful skew, routed | met |
 | Output bit-exact against the C model | every bench run | 15 of 15 bench items | Useful skew, routed | met |
-| Line and branch coverage | 90% each | `coverage` passed, 3 of 3 items | Useful skew, routed | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | `mutants` passed, 2 of 2 items | Useful skew, routed | met |
+| Line and branch coverage | 90% each | 99.7% of lines, 98.4% of branches | Useful skew, routed | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100% of both draws (30 of 30, 20 of 20) | Useful skew, routed | met |
 | Cells | about 50,000 planned, corrected to about 100,000 | 102,485 after synthesis, 116,034 in the final netlist (fill and taps aside) | Useful skew, routed, own checks | see below |
 | SLVT share of cells | 25% or less | 11.5% (13,384 of 116,034) | Useful skew, routed, own checks | met |
 | Idle to full-load standard-cell power | 15% or less | 8.2% (5.167 against 62.875 mW, with sign-off's extracted TT parasitics of the routed layout) | Useful skew, routed, own checks | met |
 | Utilization | 46% at the start | 46.0% at the floorplan, 52.7% after routing | Useful skew, routed, own checks | as planned |
 | Static IR drop per rail | 3% or less | 1.17% (8.2 mV) on VSS, 0.95% on VDD, at 83.0 mW | Useful skew, routed | met |
 | DRC and LVS | clean | `drc` 3 of 3 (on the deck's default 85 of 425 windows), `lvs` 7 of 7 | Useful skew, routed | met |
-| Routed layout, GDS, full sign-off | SIGNOFF PASS | `slack` and `clocks` open (on the pending list), every other check that had ended passed; VERDICT_LINE | Useful skew, routed | open |
+| Routed layout, GDS, full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, `slack` and `clocks` open (on the pending list), with `--record` | Useful skew, routed | open |
 
 The plan's estimate of 50,000 cells was off by a factor of two at the
 smallest size the function allows (`LANES` = 13, the lower end of its
