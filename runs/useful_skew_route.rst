@@ -147,3 +147,11 @@ The command ended ``SIGNOFF OPEN forsythia_mfm (not signed off): 27
 passed; open: slack, clocks; not applicable: frozen, antenna, levels,
 faults, record`` after 2,504 s (the ``routing`` check was the last), and
 ``--record`` renewed ``runs/signoff.csv`` from it.
+
+The views check (``make check_views``) then ran on the same build and
+ended ``FAIL, 1 of 78 checks failed: lib/SS/values`` (428 s): in the SS
+Liberty model the setup check of ``scan_en`` reads 233.6 ps against
+219.0 ps in flat timing, while the other 343 input and output checks lie
+within 10 ps. It also reported output hold slack in the models up to
+27.5 ps (SS, ``s_axil_wready``), 21.1 ps (TT) and 16.5 ps (FF,
+``scan_out[3]``) above the flat netlist's.

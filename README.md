@@ -136,7 +136,12 @@ failing test that calls for it.
   count alone.
 - Hand-off views. The views in `views/` are those of the layout signed off
   in run "Useful skew, routed", which is not the closing layout. The
-  views check has not yet run on them.
+  views check passes 77 of its 78 checks on them and fails one: in the SS
+  Liberty model the setup check of `scan_en` reads 233.6 ps against
+  219.0 ps in flat timing (14.6 ps, over the 10 ps it allows). It also
+  reports that output hold slack in the models reads up to 27.5 ps (SS),
+  21.1 ps (TT) and 16.5 ps (FF) above the flat netlist's, which would
+  hide hold at the top by that much; the cause is not yet read.
 - Release 1.0 has not been made: the block is not signed off, and the
   whole flow from an empty build folder (about 6 hours with routing and
   the ECO stage as they are) has not been run in one session.
