@@ -66,7 +66,7 @@ range), so the planned size was corrected to about 100,000 cells.
 
 These figures come from the flow stages (both corners loaded, placement or
 global-route parasitics, `func` with the test pins held), or from the ECO
-stage's own extraction with all three corners loaded, not from sign-off.
+stage's own extraction with all three corners loaded, not from sign-off, except the last row.
 The "Reworked flow" column is the flow at commit `ba7e149` up to global
 routing, run from the power-grid database in a build folder of its own at
 4 threads (runs "Balanced clock tree" and "Routing demand and time"), then
