@@ -28,18 +28,36 @@ set state_file $build/7_eco_state.tcl
 # Extraction rewrites every wire and drops the router's patches, so the session that writes
 # 7_eco.odb never extracts before it has written its database.
 if {[info exists ::env(ECO_EXTRACT)]} {
-  lassign $::env(ECO_EXTRACT) database spef
+  lassign $::env(ECO_EXTRACT) database spef slew_file
   read_db $database
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
+
+  # List the register and SRAM clock pins by their slew at the typical corner
+  # With one corner loaded, a pin's largest slew is that corner's, as sign-off reads it.
+  if {$slew_file ne ""} {
+    read_libraries typical
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+    set channel [open $slew_file w]
+    foreach pin [get_pins -hierarchical {*/CLK */clk}] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne ""} {
+        puts $channel [list [get_full_name $pin] $slew]
+      }
+    }
+    close $channel
+  }
   exit
 }
 
-proc extract {database spef} {
+proc extract {database spef {slew_file {}}} {
   set start [clock seconds]
-  exec env ECO_EXTRACT=[list $database $spef] [info nameofexecutable] -no_init -no_splash -exit [info script] \
-    > $::build/logs/[file rootname [file tail $spef]]_extract.log 2>@ stderr
+  exec env ECO_EXTRACT=[list $database $spef $slew_file] [info nameofexecutable] -no_init -no_splash -exit \
+    [info script] > $::build/logs/[file rootname [file tail $spef]]_extract.log 2>@ stderr
   puts "eco: extracted $database in [expr {[clock seconds] - $start}] s"
 }
 
@@ -137,9 +155,24 @@ proc open_nets {} {
 # Report phase: extract the routed result and time it
 if {$phase eq "report"} {
   set eco_spef $build/7_eco.spef
-  extract $build/7_eco.odb $eco_spef
+  extract $build/7_eco.odb $eco_spef $build/7_eco_clock_slews_after.txt
   load_timing $build/7_eco.odb $eco_spef
   report_corners $reports/7_eco_after.txt "after the repair and routing, from $build/7_eco.odb and $eco_spef"
+
+  # Count the clock pins over the slew limit at the typical corner
+  set over 0
+  set channel [open $build/7_eco_clock_slews_after.txt]
+  while {[gets $channel line] >= 0} {
+    if {[lindex $line 1] > 60} {
+      incr over
+    }
+  }
+  close $channel
+  set report [open $reports/7_eco_after.txt a]
+  puts $report "Clock pins over 60 ps of slew at the typical corner: $over"
+  close $report
+  puts "eco: $over clock pins over 60 ps of slew at the typical corner"
+
   puts "eco: done, peak [peak_memory]"
   exit
 }
@@ -235,7 +268,8 @@ if {$phase eq "route"} {
 
 # Repair phase: extract and time the routed database
 set route_spef $build/7_eco_route.spef
-extract $build/7_route.odb $route_spef
+set clock_slews $build/7_eco_clock_slews.txt
+extract $build/7_route.odb $route_spef $clock_slews
 load_timing $build/7_route.odb $route_spef
 set block [ord::get_db_block]
 
@@ -277,12 +311,10 @@ set_placement_padding -global -right $cell_padding
 # router. Its routes carry no timing weight, because the slack updates for critical nets take most of
 # its time on this block.
 set start [clock seconds]
-# The session first routes every net globally, so that the incremental round starts from global routes
-# that match the routed netlist. Taken from the guides stored in the database, one net held a route to
-# one of its three pins, and repair_design stopped with RSZ-0074 (first run on the block's routed
-# database). A global route writes guides only and leaves the detailed wires as they are.
-global_route -critical_nets_percentage 0 -congestion_report_file $reports/7_eco_congestion_base.rpt
-puts "eco: routed globally afresh in [expr {[clock seconds] - $start}] s"
+# The incremental round starts from the guides stored in the database, so that every net that keeps its
+# wire keeps the guide it was routed in. A fresh global route gave new guides to every net, and the
+# detailed router's first pass then left 1,636 spacing violations on untouched nets, which its
+# incremental passes may not rip up (first run of this stage on the useful-skew layout).
 global_route -start_incremental -critical_nets_percentage 0
 est::set_parasitics_src detailed_routing
 # repair_design stops with RSZ-0074 on this block's routed database even after a fresh global route
@@ -300,6 +332,72 @@ if {$electrical > 0} {
 } else {
   puts "eco: no slew, capacitance or fanout violation at any corner, so design repair is left out"
 }
+
+# Split the clock leaves that miss the slew limit
+# A few leaf buffers of the tree stand 40 to 90 um from some of their registers, whose clock pins then
+# reach 60 to 85 ps of slew at the typical corner against the 60 ps limit (sign-off of the useful-skew
+# layout). Each such group of registers gets a leaf buffer of its own at its centroid, ahead of the timing
+# repair, which then sees the later arrival. The split takes every pin above 55 ps, so that a group just
+# under the limit does not stay behind on a leaf that barely meets it.
+set clock_slew_limit 55
+set clock_split_buffer BUFx8_ASAP7_75t_SL
+set split_groups [dict create]
+set channel [open $clock_slews]
+set listed 0
+while {[gets $channel line] >= 0} {
+  lassign $line pin_name slew
+  incr listed
+  if {$slew <= $clock_slew_limit} {
+    continue
+  }
+  set pin [get_pins $pin_name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set master [[$iterm getInst] getMaster]
+  if {![$master isSequential] && ![$master isBlock]} {
+    continue
+  }
+  dict lappend split_groups [[$iterm getNet] getName] $pin_name
+}
+close $channel
+if {$listed < 1000} {
+  error "eco: $clock_slews lists only $listed clock pins"
+}
+set split_count 0
+dict for {net_name pin_names} $split_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach pin_name $pin_names {
+    set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pin_names]
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+
+  # Build the buffer in the database
+  # insert_buffer stops with a floating-point exception in this session, whose placer holds no grid yet.
+  # The detailed placer legalizes the buffer below.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_buffer] eco_clock_split_$split_count]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  set net [$block findNet $net_name]
+  set split_net [odb::dbNet_create $block eco_clock_split_net_$split_count]
+  $split_net setSigType CLOCK
+  foreach pin_name $pin_names {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $split_net
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  puts "eco: $net_name split, $count clock pins to a buffer at $location"
+  incr split_count
+}
+puts "eco: $split_count clock leaves split"
 
 # Repair setup with the test pins at 0
 # Registers and clock gates are held, because a resized one would lose the wire of its clock net and
@@ -320,7 +418,19 @@ foreach inst $held {
 }
 
 # Repair hold with scan_en free
+# The scan inputs are timed against a reference register that this session, with all three corners
+# loaded, picks apart from sign-off's pick at each corner. Their hold paths read 5 ps better here than at
+# sign-off (scan_in[15] at the slow corner), so their repair takes 15 ps more.
+set core_clock [at_mean_arrival clk]
+set axil_clock [at_mean_arrival s_axil_aclk]
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min -15 -add_delay $scan_inputs
+set_input_delay {*}$axil_clock -min -15 -add_delay $scan_inputs
+report_checks -from [get_ports {scan_in[15]}] -path_delay min -format end
 repair_timing -hold -hold_margin 5
+set_input_delay {*}$core_clock -min 0 -add_delay $scan_inputs
+set_input_delay {*}$axil_clock -min 0 -add_delay $scan_inputs
+report_checks -from [get_ports {scan_in[15]}] -path_delay min -format end
 puts "eco: repaired in [expr {[clock seconds] - $start}] s, peak [peak_memory]"
 report_corners $reports/7_eco_repaired.txt "after the repair, with the changed nets estimated"
 
