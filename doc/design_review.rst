@@ -174,18 +174,26 @@ was not changed for any of them.
        and fails on any router violation or illegal placement. It runs in
        three sessions (repair, detailed route, report), so that the
        router's session holds no timing data. Not yet fixed: the router's
-       first pass after a repair walks the whole die, and on the routed
-       useful-skew layout it took 1 h 04 min at 12 threads and left 1,636
-       violations where 16 nets had changed, so the stage has not yet
-       ended on the block.
-     - run "Useful skew, routed"; ``eco`` stage log of the closing run
+       first pass after a repair walks the whole die (about an hour at 12
+       threads) and reads about 1,620 spacing violations on M1 and M2
+       between untouched nets of the routed layout, which its incremental
+       passes cannot repair, and a second run stopped on DRT-1231 in its
+       third pass. An ECO that touches a wire therefore costs more than
+       routing the block again, and the fixes it found (clock leaf splits,
+       scan-input hold) now run in the global-route stage.
+     - runs "Useful skew, routed" and "ECO on the routed layout"; ``eco``
+       stage log of the closing run
    * - P4
      - Hold from ``scan_in`` into the first flop of a chain missed by
        up to 15.2 ps, about the gap between placement estimates and
-       extracted wires.
+       extracted wires. On the routed useful-skew layout ``scan_in[15]``
+       into the head of the ``s_axil_aclk`` chain still missed by 11.2 ps
+       at SS after 10 ps of margin at global routing.
      - serious
-     - The tree stage repairs hold with a 15 ps margin, and the ``eco``
-       stage finishes hold on extracted wires at every corner.
+     - The tree stage repairs hold with a 15 ps margin. The global-route
+       stage repairs the scan inputs against a minimum input delay 20 ps
+       lower than the constraint, and the ``eco`` stage 15 ps lower, on
+       extracted wires at every corner.
      - sign-off ``slack`` in both modes
    * - P5
      - Four clock-gate enables of ``line_buffer_2`` were left at 0.499 ns
@@ -228,3 +236,15 @@ was not changed for any of them.
      - Tried again with a bounded effort once the tree is balanced, and
        kept or dropped on the figures.
      - global-route log of the closing run
+   * - P9
+     - On the routed useful-skew layout 29 register clock pins broke the
+       60 ps clock slew limit at TT (84.5 ps at worst). The tree builder
+       left a few branch buffers, at the middle of the die, driving
+       registers 40 to 100 µm away on their own (seven leaves, three of
+       the free-register tree).
+     - serious
+     - The global-route stage gives each group of clock pins over 70 ps on
+       one net (slow corner, global routes) a buffer of its own at the
+       group's centroid, ahead of its repair. On that layout every pin over
+       the limit read 73.6 ps or more there.
+     - sign-off ``clocks`` of the closing run

@@ -204,11 +204,14 @@ if {$phase eq "route"} {
     puts "eco: no net changed, so detailed routing is left out"
   } else {
     # The router can stop with DRT-1231 on a pin of an untouched net beside a new cell. Those nets
-    # then lose their wires too and the router runs again, three times at most.
+    # then lose their wires too and the router runs again, three times at most. Each pass writes its
+    # violations, because the first pass on the routed useful-skew layout read 1,618 spacing violations
+    # on M1 and M2 between nets that it had not touched, which its incremental passes cannot repair.
+    set_debug_level DRT report 1
     set start [clock seconds]
     for {set attempt 1} {1} {incr attempt} {
       utl::teeStringBegin
-      set failed [catch {detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+      set failed [catch {detailed_route -output_drc $reports/7_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1} message]
       set log [utl::teeStringEnd]
       if {!$failed} {
         break
@@ -297,6 +300,22 @@ set cells [dict create]
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [cell_state $inst]
 }
+
+# Name a cell's footprint, which its three threshold flavors share
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+
+# Swap thresholds on the failing setup paths first
+# The kit's three threshold flavors of a cell differ only in their implant layer, so a swap keeps every
+# wire, and registers may take one too. The swaps run ahead of the incremental global route, which
+# would take up the wires of every net on a changed cell.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_last_gasp
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Match the global router's settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -399,8 +418,10 @@ dict for {net_name pin_names} $split_groups {
 }
 puts "eco: $split_count clock leaves split"
 
-# Repair setup with the test pins at 0
-# Registers and clock gates are held, because a resized one would lose the wire of its clock net and
+# Repair setup with the test pins at 0 where swaps were not enough
+# This session's extraction and timing equal sign-off's on paths between registers (setup -0.9 ps on the
+# same endpoint in both, on the routed useful-skew layout), so the repair takes no margin. Registers and
+# clock gates are held, because a resized one would lose the wire of its clock net and
 # the router would lay that branch of the balanced tree out afresh. Buffering is left out, because it
 # stopped with RSZ-0074 on the first routed database, and buffer removal would undo hold buffers.
 set held {}
@@ -411,7 +432,9 @@ foreach inst [$block getInsts] {
   }
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 foreach inst $held {
   $inst setDoNotTouch 0
@@ -427,7 +450,7 @@ set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min -15 -add_delay $scan_inputs
 set_input_delay {*}$axil_clock -min -15 -add_delay $scan_inputs
 report_checks -from [get_ports {scan_in[15]}] -path_delay min -format end
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 2
 set_input_delay {*}$core_clock -min 0 -add_delay $scan_inputs
 set_input_delay {*}$axil_clock -min 0 -add_delay $scan_inputs
 report_checks -from [get_ports {scan_in[15]}] -path_delay min -format end
@@ -435,12 +458,13 @@ puts "eco: repaired in [expr {[clock seconds] - $start}] s, peak [peak_memory]"
 report_corners $reports/7_eco_repaired.txt "after the repair, with the changed nets estimated"
 
 # Legalize the new and resized cells
-# Every other placed cell is locked while the placer runs, so that it keeps its place and its wires.
+# Every other placed cell, a threshold swap included, is locked while the placer runs, so that it keeps
+# its place and its wires.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
-      && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      && [footprint [lindex [dict get $cells $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -455,7 +479,7 @@ check_placement -verbose
 # A cell that only changed nets touches those nets alone, so that a hold buffer ahead of a register
 # leaves the register's clock net alone.
 set touched [dict create]
-array set counts {added 0 resized 0 moved 0 reconnected 0}
+array set counts {added 0 swapped 0 resized 0 moved 0 reconnected 0}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [cell_state $inst]
@@ -468,7 +492,11 @@ foreach inst [$block getInsts] {
     if {$was eq $now} {
       continue
     }
-    if {[lindex $was 0] ne [lindex $now 0]} {
+    if {[lindex $was 0] ne [lindex $now 0] && [footprint [lindex $was 0]] eq [footprint [lindex $now 0]]
+        && [lrange $was 1 end] eq [lrange $now 1 end]} {
+      incr counts(swapped)
+      continue
+    } elseif {[lindex $was 0] ne [lindex $now 0]} {
       incr counts(resized)
       set changed [concat [lindex $was 3] [lindex $now 3]]
     } elseif {[lrange $was 1 2] ne [lrange $now 1 2]} {
@@ -517,7 +545,7 @@ foreach name [dict keys $touched] {
     incr taken
   }
 }
-puts "eco: $counts(added) cells added, $counts(resized) resized, $counts(moved) moved, $counts(reconnected) reconnected,\
+puts "eco: $counts(added) cells added, $counts(swapped) threshold swaps, $counts(resized) resized, $counts(moved) moved, $counts(reconnected) reconnected,\
   [dict size $cells] removed, [dict size $touched] nets touched ($clock_nets clock), $taken more wires taken up"
 
 # Route the touched nets globally

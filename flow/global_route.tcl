@@ -1,6 +1,37 @@
 # Global routing
 
 source flow/settings.tcl
+
+# List the clock pins by their slew on global routes, in a session of its own
+if {[info exists ::env(GRT_SLEW_FILE)]} {
+  read_db $build/6_cts.odb
+  read_libraries
+  set_parasitics
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  foreach {layer adjustment} {M2 0.55 M3 0.45} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route
+  estimate_parasitics -global_routing
+  set channel [open $::env(GRT_SLEW_FILE) w]
+  foreach pin [get_pins -hierarchical {*/CLK */clk}] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne ""} {
+      puts $channel [list [get_full_name $pin] $slew]
+    }
+  }
+  close $channel
+  exit
+}
+set slew_file $build/7_global_route_clock_slews.txt
+exec env GRT_SLEW_FILE=$slew_file [info nameofexecutable] -no_init -no_splash -exit [info script] \
+  > $build/logs/7_global_route_slews.log 2>@ stderr
+puts "grt: listed the clock pins' slews on global routes"
+
 read_db $build/6_cts.odb
 read_libraries
 set_parasitics
@@ -18,6 +49,66 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 foreach {layer adjustment} {M2 0.55 M3 0.45} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Split the clock leaves that miss the slew limit
+# A few branch buffers of the tree stand 40 to 100 um from some of their registers. On the routed
+# useful-skew layout, every clock pin over the 60 ps limit at the typical corner read 73.6 ps or more
+# here (slow corner, global routes), so each group of pins over 70 ps on one net gets a buffer of its own
+# at the group's centroid, ahead of the repair. The buffer is built in odb, because insert_buffer stops
+# with a floating-point exception before the detailed placer has built its grid. The slews come from
+# a session of their own, because repair_design stops with EST-0104 on nets built in odb after the
+# parasitics were estimated, even once they are routed and estimated again.
+set clock_slew_limit 70
+set clock_split_buffer BUFx8_ASAP7_75t_SL
+set block [ord::get_db_block]
+set split_groups [dict create]
+set channel [open $slew_file]
+set listed 0
+while {[gets $channel line] >= 0} {
+  lassign $line pin_name slew
+  incr listed
+  if {$slew <= $clock_slew_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set master [[$iterm getInst] getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
+    dict lappend split_groups [[$iterm getNet] getName] $iterm
+  }
+}
+close $channel
+if {$listed < 1000} {
+  error "grt: $slew_file lists only $listed clock pins"
+}
+set split_count 0
+dict for {net_name iterms} $split_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_buffer] clock_split_$split_count]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  set split_net [odb::dbNet_create $block clock_split_net_$split_count]
+  $split_net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm Y] connect $split_net
+  puts [format "grt: %s split, %d clock pins to a buffer at %.1f %.1f" $net_name [llength $iterms] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr split_count
+}
+puts "grt: $split_count clock leaves split"
+
 global_route -guide_file $build/route.guide -congestion_report_file $reports/7_congestion.rpt -verbose
 puts "grt: routed globally"
 
@@ -35,11 +126,30 @@ puts "grt: before repair [exec head -3 $reports/7_global_route_before.txt]"
 # Setup repair works on the worst fifth of the failing endpoints and leaves out gate cloning, to bound
 # its run time. Hold is repaired with a margin for the step from global routes to extracted wires.
 global_route -start_incremental
+
+
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_gate_cloning -skip_last_gasp
+
+# Repair the endpoints that the bounded round left
+# With the split clock leaves, the bounded round left four endpoints short, two of them by 28 ps
+# (solver_green.cofactor[101] and [67]), and a round over the few that remain is short.
+repair_timing -setup -setup_margin 5 -skip_gate_cloning
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Repair hold with a deeper margin on the scan inputs
+# On the routed useful-skew layout, scan_in[15] into the head of the s_axil_aclk chain missed hold by
+# 11.2 ps at SS in sign-off after 10 ps of margin here, so the scan inputs are repaired against a
+# minimum input delay 20 ps lower, and the constraint is set back afterwards.
+set core_clock [at_mean_arrival clk]
+set axil_clock [at_mean_arrival s_axil_aclk]
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min -20 -add_delay $scan_inputs
+set_input_delay {*}$axil_clock -min -20 -add_delay $scan_inputs
 repair_timing -hold -hold_margin 10
+set_input_delay {*}$core_clock -min 0 -add_delay $scan_inputs
+set_input_delay {*}$axil_clock -min 0 -add_delay $scan_inputs
 set_placement_padding -global -right $cell_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion_incremental.rpt -verbose

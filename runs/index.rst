@@ -232,3 +232,33 @@ Area is the die.
      - 0 (24,047 in pass 0)
      - 244.08 x 164.16
      - `Useful skew, routed <useful_skew_route.rst>`_
+   * - ECO on the routed layout
+     - frozen RTL, 102,485 cells
+     - ECO stage, detailed route stopped in its third pass
+     - 5.0 (own extraction, changed nets estimated)
+     - 0.00
+     - 5.3 (own extraction, changed nets estimated)
+     - 0
+     - 1,622 after pass 1 (1,843 after pass 0)
+     - 244.08 x 164.16
+     - `ECO on the routed layout <eco_route.rst>`_
+   * - Split clock leaves at global route, first try
+     - frozen RTL, 102,485 cells
+     - global route, after repair
+     - -28.1
+     - -0.06
+     - 9.6
+     - 0
+     - not reached
+     - 244.08 x 164.16
+     - `Split clock leaves at global route <grt_split.rst>`_
+   * - Split clock leaves at global route, second try
+     - frozen RTL, 102,485 cells
+     - global route, after repair (detailed route started)
+     - -19.0
+     - -0.04
+     - 9.6
+     - 0
+     - not reached
+     - 244.08 x 164.16
+     - `Split clock leaves at global route <grt_split.rst>`_

@@ -13,21 +13,23 @@ with six 256x64 SRAMs, and configured over AXI4-Lite.
 Status: not signed off. The last sign-off run is run "Useful skew,
 routed": `signoff run signoff/forsythia_mfm.toml --record` from commit
 `0917ae2`, on the layout that the flow of that commit builds through
-detailed routing, and without the `eco` stage's repair. The stages up to
-global routing were built from commit `2b79f61`, whose files for those
-stages equal this commit's (their stage keys match), and `make route
-THREADS=12` routed the result with no violations in 2 h 40 min. The `eco`
-stage's repair session closed setup and hold with 16 changed nets, but
-its detailed route of them was stopped after its first pass (1 h 04 min,
-1,636 violations), so `build/flow/7_eco.odb` was made by hand as a copy
-of the routed database, and `make finish`, `make views` and the sign-off
-run followed on it. It ended SIGNOFF OPEN: 27 checks passed, and the two
-open ones are on the pending list: `slack` (setup -0.9 ps on one endpoint
-in `func` at SS; hold -11.2 ps at SS and -3.6 ps at TT on `scan_in[15]`
-into the head of the `s_axil_aclk` chain) and `clocks` (clock slew 84.5
-ps at TT against 60 ps). The figures below come from that run unless a
-row names another. Everything still open is listed below and in
-`signoff/pending`.
+detailed routing, without the `eco` stage's repair. It ended SIGNOFF
+OPEN: 27 checks passed, and the two open ones are on the pending list:
+`slack` (setup -0.9 ps on one endpoint in `func` at SS; hold -11.2 ps at
+SS and -3.6 ps at TT on `scan_in[15]` into the head of the `s_axil_aclk`
+chain) and `clocks` (clock slew 84.5 ps at TT against 60 ps). The figures
+below come from that run unless a row names another.
+
+Since then, the `eco` stage was run on that routed layout (run "ECO on the
+routed layout"). Its repair session split the seven clock leaves over the
+slew limit and closed setup and hold on its own extraction, but its
+detailed route took an hour a pass over the whole die and stopped on a
+router error in its third pass, so no repaired layout exists. The leaf
+split and a deeper hold margin on the scan inputs now run in the
+global-route stage instead (run "Split clock leaves at global route"), so
+that the routed layout should need no ECO that touches a wire. That flow
+has not yet been routed to the end or signed off. Everything still open is
+listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -100,36 +102,37 @@ failing test that calls for it.
 
 - Setup. The routed layout with useful skew misses by 0.9 ps at SS on one
   endpoint in sign-off (`solver_green.cofactor[101]`). The `eco` stage's
-  repair session closes it (+5.0 ps estimated, with pin swaps on eight
-  cells), but the stage has not yet ended on the block (below). Three
+  repair session closed it on its own extraction (+5.0 ps, six pin swaps),
+  but its route did not end (run "ECO on the routed layout"). Three
   placement-region attempts missed earlier (run "Solver regions").
 - Hold. One endpoint, `scan_in[15]` into `s_axil_rdata[6]`, the head of
   the `s_axil_aclk` chain, misses by 11.2 ps at SS and 3.6 ps at TT in
-  both modes. Its input delay counts from the mean arrival on `clk`
-  (376.4 ps at SS), and the `s_axil_aclk` registers are clocked later
-  (421.2 to 433.1 ps at SS). The `eco` stage's repair fixes it with two
-  buffers (+19.9 ps at SS, estimated), and the stage has not yet ended.
+  both modes. Its input delay counts from the mean arrival on `clk`, and
+  the `s_axil_aclk` registers are clocked later. The global-route stage
+  now repairs the scan inputs with 20 ps more margin, and the `eco` stage
+  with 15 ps more; that flow has not yet been routed to the end.
 - Clock slew. 29 of 14,121 clock pins exceed 60 ps at TT in sign-off, the
-  worst 84.5 ps at `config_load`. Read on the signed-off layout: the
-  free-register tree's leaf buffer `clkbuf_4_12_0_clk_regs` (BUFx8, SLVT)
-  stands at (123, 94) µm and drives seven registers 63 to 80 µm west of
-  it (20.5 fF of wire). The tree builder's leaves of the free registers
-  are not bounded in span; the fix in the tree stage is not yet made.
+  worst 84.5 ps at `config_load`, on seven leaves whose buffers stand 40 to
+  100 µm from some of their registers. The global-route stage now gives
+  each such group a buffer of its own (run "Split clock leaves at global
+  route"); that flow has not yet been routed to the end or signed off.
 - Clock tree. Over all `clk` sinks, skew 113.9 ps and insertion 490.0 ps
   at SS with sign-off's parasitics (83.7 and 370.1 ps at TT, 65.9 and
   303.6 ps at FF); without the 863 registers that useful skew delays,
   47.9 ps and 424.0 ps. The aims are 40 ps and 350 ps, and the clock
   report fails on both. `s_axil_aclk`: 11.9 ps and 433.1 ps.
 - Timing ECO. The `eco` stage runs in three sessions (repair, detailed
-  route, report). On the routed useful-skew layout its repair took 220 s
-  and changed 16 nets, but the router's first pass walked the whole die
-  (1 h 04 min at 12 threads, 39.7 GB) and left 1,636 violations where
-  the routed database had none; its second pass went at about 5 minutes
-  for each tenth of the die, and the run was stopped for lack of session
-  time. The stage has no routed result on the block yet, and a closure
-  iteration does not fit a session while it routes this way. The repair
-  session routes every net globally afresh before its incremental round,
-  so the router works to new guides; a run without that is the next test.
+  route, report). On the routed useful-skew layout its repair took 221 s
+  and changed 38 nets, but the router's first pass walked the whole die
+  (58 min at 12 threads) and read 664 spacing violations on M1 and about
+  955 on M2 between nets that the stage had not touched, the same counts
+  with or without a fresh global route. The router's incremental passes
+  cannot rip those nets up, and its third pass stopped on DRT-1231 at the
+  `SE` pins of two untouched scan flops, which restarts the route. An ECO
+  that touches a wire therefore costs more than routing the block again,
+  and the stage has no routed result on the block yet. Where the
+  read-back violations stand is not known; the route session now writes a
+  report for each pass.
 - Detailed routing time. 2 h 40 min at 12 threads and 40.2 GB for the
   useful-skew layout (pass 0 left 24,047 violations), against an aim of
   90 minutes. The speed-up over 4 h 06 min at 8 threads is the thread
@@ -143,8 +146,8 @@ failing test that calls for it.
   21.1 ps (TT) and 16.5 ps (FF) above the flat netlist's, which would
   hide hold at the top by that much; the cause is not yet read.
 - Release 1.0 has not been made: the block is not signed off, and the
-  whole flow from an empty build folder (about 6 hours with routing and
-  the ECO stage as they are) has not been run in one session.
+  whole flow from an empty build folder (about 6 hours, more when the ECO
+  stage routes) has not been run in one session.
 - CI takes about an hour, most of it in timing-driven placement of 110,000
   instances, against the 20 minutes aimed at.
 
