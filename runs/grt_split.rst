@@ -73,8 +73,25 @@ sizing and buffering reach there::
 No overflow (26.7%, 898,506 µm), 106 hold buffers. The same endpoint was
 -16.2 ps at this point in run "Useful skew" and -0.9 ps after routing, so
 -19.0 ps is within the 20 ps at which detailed routing may start, and
-``make route THREADS=12`` was started on this database. The route had not
-ended when this record was written.
+``make route THREADS=12`` was started on this database.
+
+Detailed route
+--------------
+
+From ``7_route.log``, alone on the machine::
+
+    pass 0   23,830 violations      52 min
+    pass 1    2,222              1 h 21 min
+    pass 2    1,187                 35 min
+    pass 3        9                 14 min
+    pass 4        0                 16 s
+    total             3 h 02 min at 12 threads, 33 h 27 min of CPU, peak 39.9 GB
+
+The router ended with no violations, 703,162 µm of wire and 1,120,766
+vias. Pass 0 left about as many violations as on the useful-skew layout
+(24,047), and pass 1 took 17 minutes longer, so the whole route took 22
+minutes more than there (2 h 40 min), further from the 90 minutes aimed
+at.
 
 The ``eco`` stage was also changed for the routed result. Setup is first
 repaired by threshold swaps alone, ahead of the incremental global route:

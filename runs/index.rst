@@ -254,11 +254,11 @@ Area is the die.
      - `Split clock leaves at global route <grt_split.rst>`_
    * - Split clock leaves at global route, second try
      - frozen RTL, 102,485 cells
-     - global route, after repair (detailed route started)
+     - detailed route (global-route timing shown)
      - -19.0
      - -0.04
      - 9.6
      - 0
-     - not reached
+     - 0 (23,830 in pass 0)
      - 244.08 x 164.16
      - `Split clock leaves at global route <grt_split.rst>`_

@@ -28,8 +28,10 @@ router error in its third pass, so no repaired layout exists. The leaf
 split and a deeper hold margin on the scan inputs now run in the
 global-route stage instead (run "Split clock leaves at global route"), so
 that the routed layout should need no ECO that touches a wire. That flow
-has not yet been routed to the end or signed off. Everything still open is
-listed below and in `signoff/pending`.
+was routed in detail with no violations in 3 h 02 min at 12 threads, but
+its `eco` stage, `make finish`, the views and the sign-off run have not yet
+been run on it, so none of its figures is a sign-off figure. Everything
+still open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -110,12 +112,12 @@ failing test that calls for it.
   both modes. Its input delay counts from the mean arrival on `clk`, and
   the `s_axil_aclk` registers are clocked later. The global-route stage
   now repairs the scan inputs with 20 ps more margin, and the `eco` stage
-  with 15 ps more; that flow has not yet been routed to the end.
+  with 15 ps more; that flow is routed but not yet signed off.
 - Clock slew. 29 of 14,121 clock pins exceed 60 ps at TT in sign-off, the
   worst 84.5 ps at `config_load`, on seven leaves whose buffers stand 40 to
   100 µm from some of their registers. The global-route stage now gives
   each such group a buffer of its own (run "Split clock leaves at global
-  route"); that flow has not yet been routed to the end or signed off.
+  route"); that flow is routed but not yet signed off.
 - Clock tree. Over all `clk` sinks, skew 113.9 ps and insertion 490.0 ps
   at SS with sign-off's parasitics (83.7 and 370.1 ps at TT, 65.9 and
   303.6 ps at FF); without the 863 registers that useful skew delays,
@@ -134,9 +136,10 @@ failing test that calls for it.
   read-back violations stand is not known; the route session now writes a
   report for each pass.
 - Detailed routing time. 2 h 40 min at 12 threads and 40.2 GB for the
-  useful-skew layout (pass 0 left 24,047 violations), against an aim of
-  90 minutes. The speed-up over 4 h 06 min at 8 threads is the thread
-  count alone.
+  useful-skew layout (pass 0 left 24,047 violations), and 3 h 02 min and
+  39.9 GB with the split clock leaves (23,830), against an aim of 90
+  minutes. The speed-up over 4 h 06 min at 8 threads is the thread count
+  alone.
 - Hand-off views. The views in `views/` are those of the layout signed off
   in run "Useful skew, routed", which is not the closing layout. The
   views check passes 77 of its 78 checks on them and fails one: in the SS
