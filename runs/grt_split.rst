@@ -101,3 +101,29 @@ nor routes the nets of a swapped cell. Sizing and pin swaps follow only
 where swaps leave a failing endpoint, without margin, because the stage's
 timing equals sign-off's on paths between registers. Hold is repaired with
 a 2 ps margin, and the scan inputs with 15 ps more.
+
+Timing of the routed layout
+---------------------------
+
+The ``eco`` stage (commit ``2071c90``) extracts the routed database and
+times it with all three corners loaded before it repairs anything
+(``7_eco_before.txt``; setup with the test pins at 0, hold with
+``scan_en`` free). Its extraction gave the same clock slews as sign-off on
+the useful-skew layout, to the last digit::
+
+    corner   setup_wns  setup_tns failing  hold_wns   hold_tns failing   slew    cap fanout
+    slow           0.0        0.0       0      20.9        0.0       0      0      0      0
+    typical      145.8        0.0       0      13.7        0.0       0      0      0      0
+    fast         206.5        0.0       0       3.8        0.0       0      0      0      0
+
+Setup at SS is met with nothing to spare: ``solver_green.cofactor[101]``
+has 0.0 ps (required and arrival both 1,166.5 ps). ``scan_in[15]`` into
+``s_axil_rdata[6]`` now has +20.9 ps of hold at SS and +17.5 ps at TT,
+where sign-off of the useful-skew layout read -11.2 and -3.6 ps. The
+largest register clock slew at TT is 55.0 ps
+(``line_buffer_2.bank[0].first_word[0]``), and no clock pin is over 60 ps,
+against 29 on the useful-skew layout.
+
+These are the stage's own figures, not sign-off's. The repair, finish,
+views and sign-off run had not been run on this layout when this record
+was written.

@@ -30,7 +30,12 @@ global-route stage instead (run "Split clock leaves at global route"), so
 that the routed layout should need no ECO that touches a wire. That flow
 was routed in detail with no violations in 3 h 02 min at 12 threads, but
 its `eco` stage, `make finish`, the views and the sign-off run have not yet
-been run on it, so none of its figures is a sign-off figure. Everything
+been run on it to the end, so none of its figures is a sign-off figure. On
+the `eco` stage's own extraction, which gave the same clock slews as
+sign-off before, the routed layout meets setup at SS with 0.0 ps on
+`solver_green.cofactor[101]`, hold with +20.9, +13.7 and +3.8 ps at SS, TT
+and FF, and the clock slew limit with 55.0 ps at worst (run "Split clock
+leaves at global route"). Everything
 still open is listed below and in `signoff/pending`.
 
 ## Targets and results
