@@ -442,13 +442,14 @@ foreach inst $held {
 
 # Repair hold with scan_en free
 # The scan inputs are timed against a reference register that this session, with all three corners
-# loaded, picks apart from sign-off's pick at each corner. Their hold paths read 5 ps better here than at
-# sign-off (scan_in[15] at the slow corner), so their repair takes 15 ps more.
+# loaded, picks apart from sign-off's pick at each corner. Their hold paths read up to 5.1 ps better here
+# than at sign-off (scan_in[15] at SS, 3.7 ps at TT, 0.1 ps at FF), so their repair takes 10 ps more.
+# With 15 ps, the routed layout with split leaves got a hold buffer at FF where it had 14.1 ps.
 set core_clock [at_mean_arrival clk]
 set axil_clock [at_mean_arrival s_axil_aclk]
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min -15 -add_delay $scan_inputs
-set_input_delay {*}$axil_clock -min -15 -add_delay $scan_inputs
+set_input_delay {*}$core_clock -min -10 -add_delay $scan_inputs
+set_input_delay {*}$axil_clock -min -10 -add_delay $scan_inputs
 report_checks -from [get_ports {scan_in[15]}] -path_delay min -format end
 repair_timing -hold -hold_margin 2
 set_input_delay {*}$core_clock -min 0 -add_delay $scan_inputs

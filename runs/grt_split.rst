@@ -100,7 +100,7 @@ swap keeps every wire, registers included, and the stage neither takes up
 nor routes the nets of a swapped cell. Sizing and pin swaps follow only
 where swaps leave a failing endpoint, without margin, because the stage's
 timing equals sign-off's on paths between registers. Hold is repaired with
-a 2 ps margin, and the scan inputs with 15 ps more.
+a 2 ps margin, and the scan inputs with 10 ps more (15 ps added a hold buffer on the routed layout at FF, where `scan_in[15]` had 14.1 ps, and so forced a detailed route).
 
 Timing of the routed layout
 ---------------------------

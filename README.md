@@ -117,7 +117,7 @@ failing test that calls for it.
   both modes. Its input delay counts from the mean arrival on `clk`, and
   the `s_axil_aclk` registers are clocked later. The global-route stage
   now repairs the scan inputs with 20 ps more margin, and the `eco` stage
-  with 15 ps more; that flow is routed but not yet signed off.
+  with 10 ps more; that flow is routed but not yet signed off.
 - Clock slew. 29 of 14,121 clock pins exceed 60 ps at TT in sign-off, the
   worst 84.5 ps at `config_load`, on seven leaves whose buffers stand 40 to
   100 µm from some of their registers. The global-route stage now gives
