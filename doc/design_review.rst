@@ -192,7 +192,7 @@ was not changed for any of them.
      - serious
      - The tree stage repairs hold with a 15 ps margin. The global-route
        stage repairs the scan inputs against a minimum input delay 20 ps
-       lower than the constraint, and the ``eco`` stage 15 ps lower, on
+       lower than the constraint, and the ``eco`` stage 10 ps lower, on
        extracted wires at every corner.
      - sign-off ``slack`` in both modes
    * - P5
