@@ -7,6 +7,18 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR ?= build/flow
 export THREADS ?= 4
+# Thread count of each layout stage. A stage's result depends on its thread count (placement and detailed
+# routing split their work by thread), so each is fixed here and a build repeats exactly whatever THREADS
+# says; THREADS sets only the commands outside the stages. These are the counts that built the recorded layout.
+THREADS_floorplan := 8
+THREADS_scan := 8
+THREADS_pdn := 8
+THREADS_gpl := 4
+THREADS_place := 4
+THREADS_cts := 4
+THREADS_grt := 4
+THREADS_route := 12
+THREADS_finish := 12
 B := $(BUILD_DIR)
 OPENROAD := openroad -no_init -no_splash -exit
 KLAYOUT := klayout -zz
@@ -56,42 +68,42 @@ $(B)/1_synth.v: $(B)/keys/synth
 floorplan: $(B)/2_floorplan.odb
 $(B)/2_floorplan.odb: $(B)/keys/floorplan | $(B)/1_synth.v
 	@echo "make: floorplan ($(KEY_floorplan))"
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(B)/logs/2_floorplan.log | grep --line-buffered -E '^(floorplan:|Error|\[ERROR)'
+	THREADS=$(THREADS_floorplan) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(B)/logs/2_floorplan.log | grep --line-buffered -E '^(floorplan:|Error|\[ERROR)'
 
 scan: $(B)/3_scan.odb
 $(B)/3_scan.odb: $(B)/keys/scan | $(B)/2_floorplan.odb
 	@echo "make: scan ($(KEY_scan))"
-	$(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(B)/logs/3_scan.log | grep --line-buffered -E '^(scan_swap:|Error|\[ERROR)'
+	THREADS=$(THREADS_scan) $(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(B)/logs/3_scan.log | grep --line-buffered -E '^(scan_swap:|Error|\[ERROR)'
 
 pdn: $(B)/4_pdn.odb
 $(B)/4_pdn.odb: $(B)/keys/pdn | $(B)/3_scan.odb
 	@echo "make: pdn ($(KEY_pdn))"
-	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/logs/4_pdn.log | grep --line-buffered -E '^(pdn:|Error|\[ERROR)'
+	THREADS=$(THREADS_pdn) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/logs/4_pdn.log | grep --line-buffered -E '^(pdn:|Error|\[ERROR)'
 
 gpl: $(B)/5_global_place.odb
 $(B)/5_global_place.odb: $(B)/keys/gpl | $(B)/4_pdn.odb
 	@echo "make: gpl ($(KEY_gpl))"
-	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(B)/logs/5_global_place.log | grep --line-buffered -E '^(place:|scan_stitch:|Error|\[ERROR)'
+	THREADS=$(THREADS_gpl) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(B)/logs/5_global_place.log | grep --line-buffered -E '^(place:|scan_stitch:|Error|\[ERROR)'
 
 place: $(B)/5_place.odb
 $(B)/5_place.odb: $(B)/keys/place | $(B)/5_global_place.odb
 	@echo "make: place ($(KEY_place))"
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/logs/5_place.log | grep --line-buffered -E '^(place:|scan_stitch:|Error|\[ERROR)'
+	THREADS=$(THREADS_place) $(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/logs/5_place.log | grep --line-buffered -E '^(place:|scan_stitch:|Error|\[ERROR)'
 
 cts: $(B)/6_cts.odb
 $(B)/6_cts.odb: $(B)/keys/cts | $(B)/5_place.odb
 	@echo "make: cts ($(KEY_cts))"
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/logs/6_cts.log | grep --line-buffered -E '^(cts:|Error|\[ERROR)'
+	THREADS=$(THREADS_cts) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/logs/6_cts.log | grep --line-buffered -E '^(cts:|Error|\[ERROR)'
 
 grt: $(B)/7_global_route.odb
 $(B)/7_global_route.odb: $(B)/keys/grt | $(B)/6_cts.odb
 	@echo "make: grt ($(KEY_grt))"
-	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(B)/logs/7_global_route.log | grep --line-buffered -E '^(grt:|Error|\[ERROR)'
+	THREADS=$(THREADS_grt) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(B)/logs/7_global_route.log | grep --line-buffered -E '^(grt:|Error|\[ERROR)'
 
 route: $(B)/7_route.odb
 $(B)/7_route.odb: $(B)/keys/route | $(B)/7_global_route.odb
 	@echo "make: route ($(KEY_route))"
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/logs/7_route.log | grep --line-buffered -E '^(route:|Error|\[ERROR)'
+	THREADS=$(THREADS_route) $(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/logs/7_route.log | grep --line-buffered -E '^(route:|Error|\[ERROR)'
 
 # Timing ECO on the routed database
 # Its thread count is fixed in the script, so that the repair repeats exactly whatever THREADS the rest of the
@@ -107,7 +119,7 @@ $(B)/7_eco.odb: $(B)/keys/eco | $(B)/7_route.odb
 finish: $(B)/final.gds
 $(B)/final.gds: $(B)/keys/finish | $(B)/7_eco.odb
 	@echo "make: finish ($(KEY_finish))"
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/logs/8_finish.log | grep --line-buffered -E '^(finish:|Error|\[ERROR)'
+	THREADS=$(THREADS_finish) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/logs/8_finish.log | grep --line-buffered -E '^(finish:|Error|\[ERROR)'
 	$(KLAYOUT) -r flow/gds.py -rd source=$(B)/8_final.def -rd gds=$@ \
 	  -rd technology_file=$(PLATFORM)/KLayout/asap7.lyt \
 	  -rd lefs="$(LEFS)" -rd cells="$(CELL_GDS)" 2>&1 | tee $(B)/logs/8_gds.log | grep --line-buffered -E '^(gds:|ERROR)'
@@ -242,7 +254,7 @@ check_views:
 ci:
 	signoff run signoff/forsythia_mfm.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) -C model check
-	$(MAKE) place THREADS=8
+	$(MAKE) place
 	signoff run signoff/forsythia_mfm.toml --early $(B)/5_place.odb --out build/signoff_early
 	$(OPENROAD) scripts/check_floorplan.tcl
 
