@@ -156,7 +156,8 @@ CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc
 
 # The timing models are written one corner to a session, because write_timing_model mixes the corners that
 # are loaded, and from the func constraints, which must be written first.
-views: $(addprefix $(VIEWS)/forsythia_mfm,.gds .v .spef .lef $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.lib))
+views: $(addprefix $(VIEWS)/forsythia_mfm,.gds .v .spef .lef $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.lib) \
+  $(VIEW_CORNERS:%=_%_min.lib))
 
 $(VIEWS)/forsythia_mfm.lef: $(B)/keys/views | $(B)/final.gds
 	@echo "make: views ($(KEY_views))"
@@ -172,6 +173,10 @@ $(VIEWS)/forsythia_mfm_%.sdc: $(VIEWS)/forsythia_mfm.spef
 
 $(VIEWS)/forsythia_mfm_%.lib: $(VIEWS)/forsythia_mfm_func.sdc
 	VIEW=lib VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/9_views_$*.log | grep --line-buffered -E '^(views:|Error|\[ERROR)'
+
+# The min-analysis model of a corner comes from the same session as its max-analysis model.
+$(VIEW_CORNERS:%=$(VIEWS)/forsythia_mfm_%_min.lib): $(VIEWS)/forsythia_mfm_%_min.lib: $(VIEWS)/forsythia_mfm_%.lib
+	test -s $@
 
 $(VIEWS)/forsythia_mfm.gds $(VIEWS)/forsythia_mfm.v: $(VIEWS)/forsythia_mfm.%: $(B)/keys/views | $(B)/final.gds
 	@mkdir -p $(@D)

@@ -111,19 +111,19 @@ if {$view eq "sdc"} {
   exit
 }
 
-# Write the timing model of one corner
-# write_timing_model counts a port's driving cell into every arc and mixes the clock-to-output of every
-# loaded corner, so each corner has a session of its own and the func constraints are read without
-# drivers. The test pins are left free, so that the scan ports get arcs too, and the port delays are
-# left out, because the model does not use them.
+# Write the timing models of one corner
+# write_timing_model mixes the clock-to-output of every loaded corner, so each corner has a session of its
+# own. The test pins are left free, so that the scan ports get arcs too, and the port delays are left
+# out, because the model does not use them. Each corner gets two libraries with the same checks: one whose
+# delay arcs follow the longest paths, for max analysis, and one for min analysis.
 if {$view eq "lib"} {
   set tag $::env(VIEW_CORNER)
   set corner [dict get {SS slow TT typical FF fast} $tag]
   read_libraries $corner
   read_spef $spef
   puts "views: read $spef at $tag"
-  set lines [lsearch -all -inline -not -regexp [split [read_text $views/${top}_func.sdc] \n] \
-    {^(set_driving_cell|set_case_analysis|set_input_delay|set_output_delay) }]
+  set func_lines [split [read_text $views/${top}_func.sdc] \n]
+  set lines [lsearch -all -inline -not -regexp $func_lines {^(set_case_analysis|set_input_delay|set_output_delay) }]
   set model_sdc $build/views_${tag}_model.sdc
   set channel [open $model_sdc w]
   puts $channel [join $lines \n]
@@ -132,6 +132,92 @@ if {$view eq "lib"} {
   set file $views/${top}_$tag.lib
   write_timing_model -library_name ${top}_$tag -cell_name $top $file
   set text [read_text $file]
+
+  # Find the delay that a top adds at each input
+  # The driving cells stay in the session, so that every arc starts from the transition that the port
+  # gets through its own net. write_timing_model then counts each driving cell's delay into the arcs,
+  # and a top adds it again at the model's pin. It is taken out as the top times it, which is the cell's
+  # delay into the pin's capacitance less its delay at no load, read from the cell's Liberty tables.
+  proc liberty_table {library data text name} {
+    set pattern "$name \\((\[^)\]+)\\) \[\{\]\\s*index_1 \\(\"(\[^\"\]+)\"\\);\\s*index_2 \\(\"(\[^\"\]+)\"\\);\\s*values \\((\[^;\]+)\\);"
+    if {![regexp $pattern $text -> template slews loads values]} {
+      error "views: no $name table in $library"
+    }
+    set axes "lu_table_template \\($template\\) \[\{\]\\s*variable_1 : input_net_transition;\\s*variable_2 : total_output_net_capacitance;"
+    if {![regexp $axes $data]} {
+      error "views: $template in $library is not indexed by transition and load"
+    }
+    set rows {}
+    foreach {match row} [regexp -all -inline {"([^"]+)"} $values] {
+      lappend rows [split [string map {" " ""} $row] ,]
+    }
+    return [list [split [string map {" " ""} $slews] ,] [split [string map {" " ""} $loads] ,] $rows]
+  }
+  proc table_value {table slew load} {
+    lassign $table slews loads rows
+    set point {}
+    foreach axis [list $slews $loads] value [list $slew $load] {
+      set i 0
+      while {$i < [llength $axis] - 2 && $value >= [lindex $axis [expr {$i + 1}]]} {
+        incr i
+      }
+      lappend point $i [expr {($value - [lindex $axis $i]) / ([lindex $axis [expr {$i + 1}]] - [lindex $axis $i])}]
+    }
+    lassign $point i a j b
+    set i1 [expr {$i + 1}]
+    set j1 [expr {$j + 1}]
+    return [expr {(1 - $a) * (1 - $b) * [lindex $rows $i $j] + $a * (1 - $b) * [lindex $rows $i1 $j]
+                  + (1 - $a) * $b * [lindex $rows $i $j1] + $a * $b * [lindex $rows $i1 $j1]}]
+  }
+  set capacitance {}
+  foreach {match name value} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;(?:\s*clock : true;)?\s*capacitance : ([0-9.]+);} $text] {
+    dict set capacitance $name $value
+  }
+  set drive_delay {}
+  set tables {}
+  foreach line [lsearch -all -inline -regexp $func_lines {^set_driving_cell }] {
+    if {![regexp {\-lib_cell (\S+) -pin \{?(\w+)\}? -input_transition_rise (\S+) -input_transition_fall (\S+) \[get_ports \{([^\}]+)\}\]} \
+      $line -> cell pin slew_rise slew_fall name]} {
+      error "views: unreadable driving cell: $line"
+    }
+    if {![dict exists $tables $cell]} {
+      set found ""
+      foreach library $libs($corner) {
+        set channel [open $library rb]
+        set data [read $channel]
+        close $channel
+        if {[string match *.gz $library]} {
+          set data [zlib gunzip $data]
+        }
+        set start [string first "cell ($cell)" $data]
+        if {$start >= 0} {
+          set end [string first "\n  cell (" $data $start]
+          set found [string range $data $start [expr {$end < 0 ? "end" : $end - 1}]]
+          set at [string first "pin ($pin)" $found]
+          set found [expr {$at < 0 ? "" : [string range $found $at end]}]
+          break
+        }
+      }
+      if {$found eq ""} {
+        error "views: no Liberty pin $cell/$pin at $tag"
+      }
+      dict set tables $cell [list [liberty_table $library $data $found cell_rise] [liberty_table $library $data $found cell_fall]]
+    }
+    if {![dict exists $capacitance $name]} {
+      error "views: $file has no input pin $name"
+    }
+    set load [dict get $capacitance $name]
+    foreach edge {rise fall} table [dict get $tables $cell] slew [list $slew_rise $slew_fall] {
+      dict set drive_delay $name $edge [expr {[table_value $table $slew $load] - [table_value $table $slew 0]}]
+    }
+  }
+  set largest {0 none}
+  dict for {name delays} $drive_delay {
+    if {[dict get $delays rise] > [lindex $largest 0]} {
+      set largest [list [dict get $delays rise] $name]
+    }
+  }
+  puts "views: driving cells add up to [format %.1f [lindex $largest 0]] ps at the pins ([lindex $largest 1])"
 
   # Measure each input's checks again with the derates
   # write_timing_model leaves the derates out, so its setup and hold values are those of a nominal block.
@@ -182,13 +268,86 @@ if {$view eq "lib"} {
     unset_input_delay -clock $clock $data_inputs
   }
 
-  # Put the measured values into the model
+  # Measure the spread of each delay arc
+  # A Liberty arc holds one delay for max and min analysis, and write_timing_model fills it from the
+  # longest path, so a top would read the hold of the outputs from the longest path too. The min-analysis
+  # library takes each delay arc shortened by the difference between the longest and the shortest path,
+  # both measured here as the arcs are, without derates. Clock-to-output paths are timed on each clock in
+  # turn, and paths from an input on a virtual clock of their own, with the resets' exceptions removed,
+  # so that their arcs are measured like any other.
+  unset_timing_derate
+  foreach name $bounded {
+    unset_path_exceptions -from [get_ports $name]
+  }
+  unset_path_exceptions -from [get_ports $bounded]
+  proc output_arrivals {period} {
+    set arrivals {}
+    foreach port [all_outputs] {
+      set values {}
+      foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+        set slack [get_property $port $property]
+        lappend values [expr {[string is double -strict $slack] && abs($slack) < 1e20 ? $slack : ""}]
+      }
+      lassign $values max_rise max_fall min_rise min_fall
+      foreach edge {rise fall} {
+        set max [set max_$edge]
+        set min [set min_$edge]
+        if {$max ne "" && $min ne ""} {
+          dict set arrivals [get_full_name $port] $edge [expr {$period - $max - $min}]
+        }
+      }
+    }
+    return $arrivals
+  }
+  set spreads {}
+  foreach clock [all_clocks] {
+    set_output_delay 0 -clock $clock [all_outputs]
+    set arrivals [output_arrivals [get_property $clock period]]
+    foreach source [get_property $clock sources] {
+      dict set spreads [get_full_name $source] $arrivals
+    }
+    unset_output_delay -clock $clock [all_outputs]
+  }
+  set combinational {}
+  foreach {match name} [regexp -all -inline {related_pin : "([^"]+)";(?:\s*timing_sense : \w+;)?\s*timing_type : combinational} $text] {
+    lappend combinational $name
+  }
+  set combinational [lsort -unique $combinational]
+  set virtual_period 10000
+  create_clock -name views_inputs -period $virtual_period
+  foreach clock [all_clocks] {
+    if {[get_name $clock] ne "views_inputs"} {
+      set_false_path -from $clock -to [get_clocks views_inputs]
+    }
+  }
+  set_output_delay 0 -clock views_inputs [all_outputs]
+  foreach name $combinational {
+    set_input_delay 0 -clock views_inputs [get_ports $name]
+    dict set spreads $name [output_arrivals $virtual_period]
+    unset_input_delay -clock views_inputs [get_ports $name]
+  }
+  puts "views: path spreads measured from [dict size $spreads] inputs ([join [dict keys $spreads] {, }])"
+
+  # Put the measured checks into the model
+  # A setup value loses the data pin's driving cell delay and gains the clock pin's, both derated as the
+  # check's own paths are, and a hold value the reverse.
+  set derate {}
+  foreach line $func_lines {
+    if {[regexp {^set_timing_derate -(early|late) (\S+)$} $line -> kind value]} {
+      dict set derate $kind $value
+    }
+  }
+  if {[dict size $derate] != 2} {
+    error "views: $views/${top}_func.sdc has no global early and late derate"
+  }
   set pattern {pin\("([^"]+)"\)|related_pin : "([^"]+)";\s*timing_type : (setup|hold)_rising;\s*rise_constraint\(scalar\) \{\s*values\("([^"]+)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([^"]+)"\);}
   set patched 0
   set unchanged 0
   set written ""
   set start 0
   set pin ""
+  set early [dict get $derate early]
+  set late [dict get $derate late]
   while {[regexp -start $start -indices $pattern $text match pin_name related type rise fall]} {
     if {[lindex $pin_name 0] >= 0} {
       set pin [string range $text {*}$pin_name]
@@ -202,11 +361,16 @@ if {$view eq "lib"} {
       }
       if {$finite} {
         lassign $slacks setup_rise setup_fall hold_rise hold_fall
+        set clock_delay [dict get $drive_delay $related_name rise]
+        set data_rise [dict get $drive_delay $pin rise]
+        set data_fall [dict get $drive_delay $pin fall]
         if {[string range $text {*}$type] eq "setup"} {
           set period [get_property [get_clocks $clock] period]
-          set values [list [expr {$period - $setup_rise}] [expr {$period - $setup_fall}]]
+          set values [list [expr {$period - $setup_rise - $late * $data_rise + $early * $clock_delay}] \
+            [expr {$period - $setup_fall - $late * $data_fall + $early * $clock_delay}]]
         } else {
-          set values [list [expr {-$hold_rise}] [expr {-$hold_fall}]]
+          set values [list [expr {-$hold_rise + $early * $data_rise - $late * $clock_delay}] \
+            [expr {-$hold_fall + $early * $data_fall - $late * $clock_delay}]]
         }
         append written [string range $text $start [expr {[lindex $rise 0] - 1}]] [format %.5f [lindex $values 0]]
         append written [string range $text [expr {[lindex $rise 1] + 1}] [expr {[lindex $fall 0] - 1}]] [format %.5f [lindex $values 1]]
@@ -221,6 +385,60 @@ if {$view eq "lib"} {
   }
   set text [append written [string range $text $start end]]
   puts "views: $patched setup and hold checks measured with the derates, $unchanged kept as written"
+
+  # Shift the delay tables of the model
+  # The command gives the amount to take from a table, from the related pin, the pin, the table's edge,
+  # the arc's type and its sense.
+  proc shift_delays {text command} {
+    set pin ""
+    set related ""
+    set type ""
+    set sense ""
+    set table ""
+    set shifted 0
+    set written {}
+    foreach line [split $text \n] {
+      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set related ""
+        set type ""
+        set sense ""
+      } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+      } elseif {[regexp {^\s*timing_sense : (\w+);} $line -> sense]} {
+      } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+      } elseif {[regexp {^\s*(\w+)\(\w*\) \{} $line -> table]} {
+      } elseif {$table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]+)("\);\s*)$} $line -> head values tail]} {
+        set amount [{*}$command $related $pin [string range $table 5 end] $type $sense]
+        set line $head[join [lmap value [split $values ,] {format %.5f [expr {$value - $amount}]}] ,]$tail
+        incr shifted
+      }
+      lappend written $line
+    }
+    return [list [join $written \n] $shifted]
+  }
+
+  # Take the driving cells' delays out of the delay arcs
+  # A clock-to-output arc loses its clock pin's delay. A combinational arc loses its input's delay for
+  # the edge that reaches the table's edge, or the smaller of the two where both do, as for an arc
+  # written without a sense.
+  proc drive_shift {related pin edge type sense} {
+    global drive_delay
+    set other [dict get {rise fall fall rise} $edge]
+    switch -- $type/$sense {
+      rising_edge/ {return [dict get $drive_delay $related rise]}
+      combinational/positive_unate {return [dict get $drive_delay $related $edge]}
+      combinational/negative_unate {return [dict get $drive_delay $related $other]}
+      combinational/non_unate - combinational/ {
+        return [expr {min([dict get $drive_delay $related rise], [dict get $drive_delay $related fall])}]
+      }
+      min_clock_tree_path/positive_unate - max_clock_tree_path/positive_unate {
+        return [dict get $drive_delay $pin $edge]
+      }
+    }
+    error "views: no driving cell delay for a $type $sense arc from $related to $pin"
+  }
+  lassign [shift_delays $text drive_shift] text shifted
+  puts "views: $shifted delay tables without the driving cells' delays"
 
   # Close the area line and declare the supplies as such
   # write_timing_model leaves the semicolon off the area and writes the supply pins as plain inputs,
@@ -244,6 +462,30 @@ if {$view eq "lib"} {
   }
   regsub -line {^(\s*voltage_unit\s*:.*)$} $text "\\1\n[join $maps \n]" text
   write_view $file "/* Generated by make views (flow/views.tcl) from the final database at $tag */" $text
+
+  # Write the min-analysis library
+  # Only the delay arcs differ, each shortened by its spread and never lengthened. An arc without a
+  # measured spread stops the view, because a top would read its hold from the longest path.
+  proc spread_shift {related pin edge type sense} {
+    global spreads widest
+    if {$type ni {combinational rising_edge}} {
+      return 0
+    }
+    if {![dict exists $spreads $related $pin $edge]} {
+      error "views: no path spread measured from $related to $pin ($edge)"
+    }
+    set spread [expr {max(0.0, [dict get $spreads $related $pin $edge])}]
+    set widest [expr {max($widest, $spread)}]
+    return $spread
+  }
+  set widest 0
+  lassign [shift_delays $text spread_shift] min_text shifted
+  if {![regsub "library \\(${top}_$tag\\)" $min_text "library (${top}_${tag}_min)" min_text]} {
+    error "views: $file has no library ${top}_$tag"
+  }
+  puts "views: $shifted delay tables shortened for min analysis, by up to [format %.1f $widest] ps"
+  write_view $views/${top}_${tag}_min.lib \
+    "/* Generated by make views (flow/views.tcl) from the final database at $tag, for min analysis */" $min_text
   exit
 }
 

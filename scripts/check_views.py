@@ -537,11 +537,11 @@ def read_slacks(path):
     return slacks
 
 
-# Compare the timing model with the flat netlist port by port
-# An output has one clock-to-output arc for each edge, which serves both checks, so its hold slack in the
-# model is only reported. The resets are bounded by set_max_delay, which a model cannot hold, unread inputs
-# have a slack of 0 in the flat netlist and none in the model, and a port held in every mode is never timed.
-def compare_ports(flat_path, model_path, tag, tolerance, netlist_path, config_path, *sdc_paths):
+# Compare the timing models with the flat netlist port by port
+# Every check is judged, the hold of an output on the arcs of the min-analysis library. The resets are
+# bounded by set_max_delay, which a model cannot hold, unread inputs have a slack of 0 in the flat netlist
+# and none in the model, and a port held in every mode is never timed.
+def compare_ports(flat_path, model_path, tag, tolerance, config_path, *sdc_paths):
     held = None
     bounded = set()
     for sdc_path in sdc_paths:
@@ -550,13 +550,11 @@ def compare_ports(flat_path, model_path, tag, tolerance, netlist_path, config_pa
         ports = {port for command in commands if command.startswith("set_case_analysis") for port in named_ports(command)}
         held = ports if held is None else held & ports
     bounded |= idle_ports(config_path) | held
-    outputs = {bit for bit, direction in port_bits(netlist_ports(netlist_path)[1]).items() if direction == "output"}
     flat = {port: slacks for port, slacks in read_slacks(flat_path).items() if port not in bounded}
     model = {port: slacks for port, slacks in read_slacks(model_path).items() if port not in bounded}
     untimed = 1e20
     differ = []
     worst = (0.0, "")
-    output_hold = (0.0, "")
     counted = 0
     for port in sorted(set(flat) | set(model)):
         if port not in flat or port not in model:
@@ -569,10 +567,6 @@ def compare_ports(flat_path, model_path, tag, tolerance, netlist_path, config_pa
             if abs(a) > untimed or abs(b) > untimed:
                 differ.append(f"{port} {kind} timed only in the {'flat netlist' if abs(b) > untimed else 'model'}")
                 continue
-            if kind == "hold" and port in outputs:
-                if b - a > output_hold[0]:
-                    output_hold = (b - a, port)
-                continue
             counted += 1
             if abs(a - b) > abs(worst[0]):
                 worst = (b - a, f"{port} {kind}")
@@ -581,8 +575,7 @@ def compare_ports(flat_path, model_path, tag, tolerance, netlist_path, config_pa
     check(f"lib/{tag}/values", not differ and counted > 0,
           f"{counted} input and output checks within {tolerance:g} ps of the flat netlist, largest difference "
           f"{worst[0]:+.1f} ps ({worst[1] or 'none'})" + (f"; {len(differ)} differ: {listed(differ, 4)}" if differ else ""))
-    progress(f"{tag}: output hold slack in the model is up to {output_hold[0]:.1f} ps above the flat netlist's "
-             f"({output_hold[1] or 'none'}); resets, unread or constant ports and {listed(held) or 'no port'} aside")
+    progress(f"{tag}: resets, unread or constant ports and {listed(held) or 'no port'} aside")
 
 
 # Drivers without parasitics must have no load

@@ -35,7 +35,7 @@ for tool in openroad python3 timeout; do
 done
 inputs=("$views/$top.lef" "$views/$top.v" "$views/$top.spef" "$views/$top.gds" "$design" "$signoff_output/report.json")
 for tag in SS TT FF; do
-  inputs+=("$views/${top}_$tag.lib")
+  inputs+=("$views/${top}_$tag.lib" "$views/${top}_${tag}_min.lib")
 done
 for mode in func shift; do
   inputs+=("$views/${top}_$mode.sdc")
@@ -54,6 +54,7 @@ reader() {
 step "reading the Liberty, SDC and GDS files"
 for tag in SS TT FF; do
   reader liberty "$views/${top}_$tag.lib" "$views/$top.v" $tag signoff/forsythia_mfm.toml
+  reader liberty "$views/${top}_${tag}_min.lib" "$views/$top.v" ${tag}_min signoff/forsythia_mfm.toml
 done
 for mode in func shift; do
   reader sdc "$views/${top}_$mode.sdc" $mode "$views/$top.v"
@@ -118,7 +119,7 @@ fi
 # Compare the timing models port by port
 for tag in SS TT FF; do
   if [ -s "$work/ports_flat_$tag.txt" ] && [ -s "$work/ports_model_$tag.txt" ]; then
-    reader ports "$work/ports_flat_$tag.txt" "$work/ports_model_$tag.txt" $tag $model_tolerance "$views/$top.v" \
+    reader ports "$work/ports_flat_$tag.txt" "$work/ports_model_$tag.txt" $tag $model_tolerance \
       signoff/forsythia_mfm.toml "$views/${top}_func.sdc" "$views/${top}_shift.sdc"
   else
     echo "FAIL lib/$tag/values: the port slacks of $tag are missing" | tee -a "$work/results.txt"

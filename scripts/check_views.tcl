@@ -47,12 +47,13 @@ read_libraries $corner
 
 # Read the views, marking them in the log so that any warning can be found
 if {$phase eq "model"} {
-  puts "check_views: reading $views/$top.lef and $views/${top}_$tag.lib"
+  puts "check_views: reading $views/$top.lef, $views/${top}_$tag.lib and $views/${top}_${tag}_min.lib"
   read_lef $views/$top.lef
-  read_liberty $views/${top}_$tag.lib
+  read_liberty -corner $corner -max $views/${top}_$tag.lib
+  read_liberty -corner $corner -min $views/${top}_${tag}_min.lib
   read_verilog $work/wrapper.v
   link_design ${top}_wrapper
-  puts "check_views: read the timing model ${top}_$tag.lib in a wrapper"
+  puts "check_views: read the timing models ${top}_$tag.lib and ${top}_${tag}_min.lib in a wrapper"
 } else {
   puts "check_views: reading $views/$top.v and $views/$top.spef"
   read_verilog $views/$top.v
