@@ -149,7 +149,8 @@ was not changed for any of them.
        latest branch. The tree uses SLVT buffers, sized with M5's
        resistance. The clock report gives insertion and skew over all
        sinks at every corner.
-     - clock report of the closing run
+     - clock report of run "Split clock leaves, signed off" (skew and
+       insertion aims still missed, see the README)
    * - P2
      - ``solver_green`` was placed on both sides of exposure 1's north
        SRAM, and its capture registers arrived about 70 ps before its
@@ -182,7 +183,8 @@ was not changed for any of them.
        routing the block again, and the fixes it found (clock leaf splits,
        scan-input hold) now run in the global-route stage.
      - runs "Useful skew, routed" and "ECO on the routed layout"; ``eco``
-       stage log of the closing run
+       stage log of run "Split clock leaves, signed off", where the
+       routed layout needed no change
    * - P4
      - Hold from ``scan_in`` into the first flop of a chain missed by
        up to 15.2 ps, about the gap between placement estimates and
@@ -194,7 +196,8 @@ was not changed for any of them.
        stage repairs the scan inputs against a minimum input delay 20 ps
        lower than the constraint, and the ``eco`` stage 10 ps lower, on
        extracted wires at every corner.
-     - sign-off ``slack`` in both modes
+     - sign-off ``slack`` in both modes, run "Split clock leaves, signed
+       off" (``scan_in[15]`` +16.0 ps at SS, +13.5 ps at TT)
    * - P5
      - Four clock-gate enables of ``line_buffer_2`` were left at 0.499 ns
        against the 0.32 ns slew limit. Setup repair after the tree cloned
@@ -203,9 +206,9 @@ was not changed for any of them.
      - serious
      - Setup repair after the tree leaves out gate cloning, and design
        repair runs before and after timing repair. The cloned gate is the
-       likely cause, read from the first pass's netlist, and a sign-off run
-       has not yet confirmed the fix.
-     - sign-off ``electrical``
+       likely cause, read from the first pass's netlist.
+     - sign-off ``electrical``, runs "Useful skew, routed" and "Split clock
+       leaves, signed off"
    * - P6
      - The flow's six-cycle multicycle on ``scan_en`` had no proof or
        bench assertion.
@@ -247,4 +250,22 @@ was not changed for any of them.
        one net (slow corner, global routes) a buffer of its own at the
        group's centroid, ahead of its repair. On that layout every pin over
        the limit read 73.6 ps or more there.
-     - sign-off ``clocks`` of the closing run
+     - sign-off ``clocks`` of run "Split clock leaves, signed off" (55.0 ps
+       at worst, no pin over 60 ps)
+   * - P10
+     - The Liberty models of the block disagreed with flat timing. The
+       setup of ``scan_en`` to ``scan_out[7]`` read 14.6 ps more in the SS
+       model, because the models were written without the ports' driving
+       cells, so that every arc started from a zero transition. Output
+       hold in the models read up to 27.5 ps (SS) above flat timing,
+       because ``write_timing_model`` fills a delay arc from the longest
+       path only, and a top reads hold from the same arc, so it would miss
+       hold at the block's outputs by that much.
+     - serious
+     - The models are written with the driving cells, and each arc loses
+       the driving cell's delay into the pin again as a top would add it.
+       Each corner gets a second library for min analysis, whose delay
+       arcs are shortened by the measured difference between the longest
+       and the shortest path of each arc. The views check judges output
+       hold within the same 10 ps as every other port.
+     - views check of run "Split clock leaves, signed off"

@@ -20,8 +20,10 @@ as they are.
      - File
    * - LEF abstract
      - ``views/forsythia_mfm.lef``
-   * - Liberty at SS, TT and FF
+   * - Liberty for max analysis at SS, TT and FF
      - ``views/forsythia_mfm_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - Liberty for min analysis at SS, TT and FF
+     - ``views/forsythia_mfm_SS_min.lib``, ``_TT_min.lib``, ``_FF_min.lib``
    * - Constraints of each mode
      - ``views/forsythia_mfm_func.sdc``, ``views/forsythia_mfm_shift.sdc``
    * - GDS, final netlist, and SPEF extracted with the rules and via resistances that sign-off uses
@@ -29,14 +31,89 @@ as they are.
    * - C model
      - ``model/``
 
+Each corner has a pair of timing models with the same setup and hold checks,
+measured again with the block's 5% OCV. The delay arcs of the max library
+follow the longest paths through the block. In the min library each arc is
+shortened by the measured spread to the shortest path, so that a top reads
+the hold of the outputs from the shortest paths. Load both, with
+``read_liberty -max`` and ``read_liberty -min`` in OpenSTA or the equivalent
+in your tool. The arcs start at the block's pins and leave out the driving
+cell of each input (```BUFx4_ASAP7_75t_R```, as in the SDC), because your top
+adds that cell's delay into the pin, and they are exact only for that
+driver. The views check compares the models with the flat netlist port by
+port, but not their clock-tree-path arcs.
+
+Both libraries of each corner were written after the sign-off run, from the
+same database, and the max libraries differ from the earlier ones by the
+handling of the input drivers. The sign-off run compared the earlier views
+with the build, and a later run of its ``rebuilt`` check alone found all
+nine committed views equal to the build. The views check passed on them
+(99 checks), with every model within 1.4 ps of flat timing port by port
+(run "Split clock leaves, signed off").
+
 The ports and registers are specified in the document *Forsythia-MFM
 interface*, and the function in *Forsythia-MFM specification*.
 
-The block is not signed off yet. Each figure below names the run it comes
-from, as recorded in the runs folder. Most come from run "First full pass"
-(commit ``07e4259``), whose layout is not the one you will receive. A row
-marked *not yet measured* will be filled from the run that signs the block
-off.
+Sign-off results
+----------------
+
+The block is signed off. ``signoff run signoff/forsythia_mfm.toml --record``
+from commit ``1e1a3b6`` ended SIGNOFF PASS on the routed layout that you
+receive, with 29 checks passed and none open (run "Split clock leaves, signed
+off"). Each figure in these notes names the run that it comes from, as
+recorded in the runs folder, and the figures that describe the delivered
+layout come from that run. The project's own checks ran on the same build,
+and one of them is open, the clock report, which misses its skew and
+insertion aims (see `Known limits and what is still open`_).
+
+Worst slack of each mode and corner, with extracted parasitics and 5% OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Worst setup endpoint
+     - Worst hold endpoint
+   * - ``func``
+     - SS
+     - +0.015
+     - +16.0
+     - ``solver_green.cofactor[101]``
+     - scan input of ``s_axil_rdata[6]``, from ``scan_in[15]``
+   * - ``func``
+     - TT
+     - +149.0
+     - +13.5
+     - clock gate of ``skid.entries[0]``, from ``m_axis_tready``
+     - as at SS
+   * - ``func``
+     - FF
+     - +209.0
+     - +3.8
+     - clock gate of ``skid.entries[8]``, from ``m_axis_tready``
+     - scan input of ``solver_red.high_pair.inner.c[33]``, from
+       ``solver_green.bound[9]``
+   * - ``shift``
+     - SS, TT, FF
+     - +3,272.6, +3,490.4, +3,581.8
+     - +16.0, +13.5, +3.8
+     - ``registers.shadow_black_level[15]`` at SS, test enable of a clock
+       gate in ``lane_unit[4]``, from ``scan_en``, at TT and FF
+     - as in ``func``
+
+Setup at SS is met by 0.015 ps, so the block has no setup margin left at
+the slow corner. The worst clock slew is 55.0 ps at TT
+(``line_buffer_2.bank[0].first_word[0]``) against 60 ps, and no pin breaks a
+slew, capacitance or fanout limit. DRC ran on 85 of the die's 425 windows,
+which is the deck's default, and found no violation. It also found 68,762
+markers in 17 rules that stock ASAP7 blocks break too, which sign-off does
+not judge. The kit has no LVS deck, so LVS traced the metal and vias of the
+GDS to the cells' pins and extracted no device. Both took the
+``fakeram_256x64`` macros as their LEF pins, because the placeholder has no
+layout. The kit has no antenna rules.
 
 Ports and pins
 --------------
@@ -49,10 +126,9 @@ macro rows, and the south pins between x = 35.895 and 69.925 µm, the middle
 half of the gap between the south macros of exposures 0 and 1. No pin is
 placed on the north edge.
 
-The positions below are pin centers, read from the floorplan database that
-the flow builds from the frozen RTL and outline at commit ``927cdbc``. Pins
-are placed once, in the floorplan stage, and no later stage moves them. The
-LEF abstract that you receive is the reference.
+The positions below are pin centers, read from the LEF abstract of run
+"Split clock leaves, signed off", which is the one that you receive. Pins are
+placed once, in the floorplan stage, and no later stage moves them.
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +176,8 @@ LEF abstract that you receive is the reference.
      - M5
      - x = 35.964 to 69.852, ``s_axil_aclk`` at 59.964
 
-The pins total 248: 72 on the west edge, 68 on the east edge and 108 on the
-south edge.
+The pins total 248, with 72 on the west edge, 68 on the east edge and 108 on
+the south edge.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -110,9 +186,10 @@ The SDC gives each port an external delay, which is the part of the clock
 period that belongs to your logic outside the block. It counts from the mean
 arrival of the port's clock at the block's registers, not from the clock
 pin, so the register that you connect to a port must be clocked at that
-insertion delay (see `Clocks`_). The minimum external delay is 0 ps on every
-port. Inputs are driven by ``BUFx4_ASAP7_75t_R``, and every output drives 5
-fF.
+insertion delay (see `Clocks`_). The first lines of each SDC file name the
+register nearest the mean of each clock, which the port delays refer to, and
+the mean at each corner. The minimum external delay is 0 ps on every port.
+Inputs are driven by ```BUFx4_ASAP7_75t_R```, and every output drives 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +225,44 @@ registers on the same ``s_axil_aclk`` that you bring to the pin. The scan
 ports carry both clocks because chain 15 runs on ``s_axil_aclk``. The resets
 have no external delay. Each one is bounded to one period of its own clock
 from the pin, with no hold check.
+
+With these budgets, the port paths inside the block keep the margins below
+in ``func`` (run "Split clock leaves, signed off"). Each is the worst of
+sign-off's slacks over the paths that start or end at a port, the resets
+aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Worst port
+   * - Input setup
+     - +40.0
+     - +149.0
+     - +209.0
+     - ``m_axis_tready``
+   * - Input hold
+     - +16.0
+     - +13.5
+     - +15.3
+     - ``scan_in[15]`` at SS and TT, ``s_axil_wdata[0]`` at FF
+   * - Output setup
+     - +54.9
+     - +166.9
+     - +229.3
+     - ``m_axis_tvalid``
+   * - Output hold
+     - +104.4
+     - +70.2
+     - +49.5
+     - ``m_axis_tdata[0]``
+
+In ``shift``, the worst port path has +2,375.5 ps of setup (``scan_en`` to
+``scan_out[7]`` at SS), and output hold falls to +94.5 ps at SS and +65.1 ps
+at TT (``scan_out[14]``).
 
 Streams
 ~~~~~~~
@@ -189,60 +304,124 @@ core cycle, with both clocks taken from one source. In ``shift`` both clocks
 run at 5.0 ns with their rising edges aligned.
 
 Each clock has its own tree inside the block, and the two trees are matched
-so that the mean arrivals at the registers agree. Balance your top-level
-trees so that each clock reaches its pin earlier than your own registers by
-the block's mean insertion delay below. The two pins are then edge-aligned
-to within the difference of the two delays. The skew is the spread of
-arrivals over the registers. Inside the block, a few hundred ``clk``
-registers whose data arrives late take their clock later on purpose, behind
-delay buffers of their own (useful skew, named ``useful_skew_*``). They
-widen the skew figure. A few sit on port paths (in run "Useful skew", the
-register that drives ``s_axis_tready``), and the Liberty files' port timing
-includes their delay.
+so that the mean arrivals at the registers lie close together. Balance your
+top-level trees so that each clock reaches its pin earlier than your own
+registers by the block's mean arrival in the table below, which is the
+arrival that the port budgets count from. The two pins are then edge-aligned
+to within the difference of the two means, which is 26.0 ps at SS, 13.2 ps at
+TT and 2.1 ps at FF.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean insertion delay (ps)
-     - Skew (ps)
-     - Run
+     - Mean arrival for the port budgets (ps)
+     - Insertion min, mean, max over all sinks (ps)
+     - Skew over all sinks (ps)
    * - ``clk``
      - SS
-     - 391.3
-     - 90 (sign-off's clock skew figure, given once for the block)
-     - First full pass (delay from the clock tree stage with placement
-       parasitics, skew from sign-off)
+     - 376.5
+     - 375.4, 401.6, 491.0
+     - 115.6
+   * - ``clk``
+     - TT
+     - 287.5
+     - 287.2, 306.2, 370.8
+     - 83.6
+   * - ``clk``
+     - FF
+     - 239.0
+     - 238.2, 254.2, 304.0
+     - 65.8
    * - ``s_axil_aclk``
      - SS
-     - 399.3
-     - not reported apart
-     - First full pass, clock tree stage
-   * - ``clk``
-     - SS, TT, FF
-     - *not yet measured*
-     - *not yet measured*
-     - signing run, with the rebuilt clock tree
+     - 402.5
+     - 422.0, 428.7, 433.7
+     - 11.7
    * - ``s_axil_aclk``
-     - SS, TT, FF
-     - *not yet measured*
-     - *not yet measured*
-     - signing run, with the rebuilt clock tree
+     - TT
+     - 300.7
+     - 314.1, 319.7, 324.2
+     - 10.0
+   * - ``s_axil_aclk``
+     - FF
+     - 241.1
+     - 250.6, 256.1, 260.2
+     - 9.5
 
-The figures of run "First full pass" describe a clock tree that has since
-been rebuilt, so use them only to plan. Take the values for your own timing
-from the Liberty files of the signed-off views.
+All figures come from run "Split clock leaves, signed off", with sign-off's
+extracted parasitics. The mean arrival is sign-off's, as written into the
+SDC files. The insertion and skew columns come from the project's own clock
+report over the 13,526 ``clk`` sinks (six of them SRAMs) and the 601
+``s_axil_aclk`` sinks, with the 5% late derate. The two are not measured
+alike, so compare a figure only with the others in its column. The ``clk``
+tree has 4,324 buffers and 279 clock gates, the ``s_axil_aclk`` tree 82
+buffers and 4 clock gates.
+
+The ``clk`` skew is set on purpose. Inside the block, 863 ``clk`` registers
+whose data arrives late take their clock later, behind delay buffers of
+their own (useful skew, named ``useful_skew_*``), and these set the skew and
+the latest insertion in the table. Some of them sit on port paths, and the
+Liberty files' port timing includes their delay. Sign-off holds the clocks
+of the registers on port paths to within 5% of the period from the mean.
+The latest is the ready register of the input stage (``input_unit.ready``),
+38.2 ps after the mean of ``clk`` at SS against a limit of 41.65 ps. The
+``s_axil_aclk`` port registers lie within 6.1 ps of their mean.
 
 If the two clocks drift apart at the pins, the offset comes straight out of
 the setup or hold slack of the paths between the domains, because the
 constraints allow nothing for it beyond the uncertainty of each clock. A
 request from AXI4-Lite to the core is a toggle and a signal from the core to
 AXI4-Lite is a level or a sticky bit, so a late or early edge can drop a
-register write, act on it in the wrong cycle or read a wrong status. The
-worst slack of the crossing paths at each corner is *not yet measured* for
-the signed-off layout. Two clocks that are not derived from one source, or a
-divider that can slip by one ``clk`` cycle, are not supported.
+register write, act on it in the wrong cycle or read a wrong status. Two
+clocks that are not derived from one source, or a divider that can slip by
+one ``clk`` cycle, are not supported.
+
+The worst slack of the paths between the domains in ``func`` is below, read
+from sign-off's slack of each endpoint (run "Split clock leaves, signed
+off"). That list keeps only the worst path of each endpoint, so a crossing
+path whose endpoint has a worse path within one clock is not listed. No
+``s_axil_aclk`` endpoint has its worst setup path from ``clk``, and for those
+paths the table gives the worst setup slack of all paths that
+``s_axil_aclk`` captures, which bounds them. A search of all crossing paths
+was not run, so the true worst slack of a direction can lie below the listed
+one, though never below the block's worst slack in `Sign-off results`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Check
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Worst listed path
+   * - ``s_axil_aclk`` to ``clk``
+     - setup
+     - +317.4
+     - +579.0
+     - +645.1
+     - ``commit_toggle`` to the clock gate of ``live`` at SS,
+       ``axil_reset.rst_reg_n`` to ``live.status[0]`` at TT and FF
+   * - ``s_axil_aclk`` to ``clk``
+     - hold
+     - +83.7
+     - +50.5
+     - +22.9
+     - ``bank_black_level`` to ``cfg_black_level``
+   * - ``clk`` to ``s_axil_aclk``
+     - setup
+     - not listed, at least +108.6
+     - not listed, at least +260.1
+     - not listed, at least +280.1
+     - none
+   * - ``clk`` to ``s_axil_aclk``
+     - hold
+     - +64.1
+     - +49.7
+     - +40.8
+     - ``live.status[1]`` to ``s_axil_rdata[1]``
 
 Resets
 ------
@@ -275,8 +454,11 @@ At power-up, use this sequence:
 
 1. Start ``clk`` and ``s_axil_aclk``.
 2. Assert both resets and hold them for at least 16 cycles of ``clk``.
-   The reset check of run "First full pass" holds them that long from a
-   state in which every register is unknown, and it passed.
+   The reset check of run "Split clock leaves, signed off" holds them that
+   long on the final netlist from a state in which every register is
+   unknown, and all control outputs were known through the 299 cycles after
+   the release. The same check asserts each reset alone, the core reset in
+   mid-frame and the AXI4-Lite reset with a read held, and it passed.
 3. Release the two resets, in either order.
 4. Write the configuration registers, then write 1 to ``COMMIT``, and wait
    for the write response.
@@ -310,45 +492,73 @@ The drop analysis feeds each net from bumps on a 50 µm pitch, each bump
 taken as the points of the M9 straps of its net under a 16 µm pad. The
 ``VDD`` bumps are centered at x = 25, 75, 125, 175 and 225 µm, and the
 ``VSS`` bumps at x = 50, 100, 150 and 200 µm, both at y = 25, 75 and 125 µm,
-which gives 15 ``VDD`` and 12 ``VSS`` bumps. Every ``fakeram_256x64`` is
-counted at 1.5 mW, which is an estimate. If you feed the block differently,
-the drop must be analysed again with your feed points.
+which gives 15 ``VDD`` and 12 ``VSS`` bumps. Sign-off adds 1.5 mW for each
+``fakeram_256x64`` to the power that its Liberty view gives, and both parts
+are estimates. If you feed the block differently, the drop must be analysed
+again with your feed points.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
-   * - Power on the bench workload (sign-off, TT, extracted parasitics)
-     - 76.8 mW, 110 mA at 0.70 V
-     - First full pass
+   * - Power on the bench workload (sign-off, ``func``, TT, extracted
+       parasitics)
+     - 83.06 mW, 118.7 mA at 0.70 V, of which 53.89 mW in the standard cells
+       and 29.17 mW in the six SRAMs
    * - Standard-cell power under full load
-     - 56.321 mW (80.5 mA), placement parasitics
-     - First full pass, own checks
+     - 62.904 mW (89.9 mA)
    * - Standard-cell power at idle, clock running, configuration held
-     - 3.109 mW (4.4 mA), placement parasitics
-     - First full pass, own checks
+     - 5.197 mW (7.4 mA), 8.3% of full load
    * - SRAM power from the kit's Liberty, full load and idle
      - 20.162 and 20.149 mW, an estimate
-     - Own checks, database after the clock tree
-   * - Power by group under full load and at idle, with extracted parasitics
-       of the final layout
-     - *not yet measured*
-     - signing run
-   * - Static drop of the block, worst rail
-     - 1.29% (9.0 mV)
-     - First full pass
-   * - Static drop left to the top within the 3% budget
-     - 1.71% (12.0 mV)
-     - derived from First full pass
+   * - Static drop on ``VDD``
+     - 0.95% (6.68 mV)
+   * - Static drop on ``VSS``, the worst rail
+     - 1.17% (8.21 mV)
+   * - Static drop left to the top within the 3% budget, worst rail
+     - 1.83% (12.79 mV), the 3% less the drop on ``VSS``
+
+All figures come from run "Split clock leaves, signed off". The workload
+power and the drops are sign-off's. The full-load, idle and SRAM figures come
+from the project's own targets check at TT with sign-off's extracted
+parasitics, which takes the load window of the workload run from 7,805 to
+25,713 ns and the idle window from 26,243 to 28,242 ns. Its power by group
+is below (mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Sequential
+     - Combinational
+     - Clock
+     - Clock gates (in clock)
+     - Standard cells
+     - SRAMs
+   * - Full load
+     - 17.301
+     - 25.784
+     - 19.819
+     - 0.450
+     - 62.904
+     - 20.162
+   * - Idle
+     - 0.334
+     - 0.213
+     - 4.650
+     - 0.124
+     - 5.197
+     - 20.149
 
 The specification limits the static drop to 3% of the supply per rail, and
 in a hierarchy that budget is shared between the levels because their drops
 add. The block's share is the drop that it measures on its own with the feed
 above, so your package, bumps and top-level grid may drop at most the
-remainder at the block's M9 pins while the block draws its full-load
-current.
+remainder at the block's M9 pins. Note that sign-off computes the drop at
+the mean power of the whole workload run (28.2 µs), which includes its start
+and its idle window. Under full load the standard cells draw 62.904 mW
+against the 53.89 mW mean, and the drop at full load was not computed.
 
 SRAMs
 -----
@@ -365,7 +575,8 @@ instead of the 5% that the cells get. Every timing figure on a path to or
 from an SRAM pin is therefore an estimate, as is the SRAM power. The
 placeholder needs 50 ps of hold on its inputs, and the registers in front of
 each macro are placed in a strip along its pin face with room for the hold
-buffers.
+buffers. Beyond that 50 ps, the write data inputs keep only +5.6 ps of hold
+slack at FF (run "Split clock leaves, signed off").
 
 You must put the real memory's views in place of the placeholder: LEF and
 GDS of the same size and pin face, Liberty at SS, TT and FF, and a
@@ -405,9 +616,10 @@ flops are left out of the chains.
      - ``s_axil_aclk``
      - 599
 
-The chains hold 14,117 flops in all (run "First full pass", and the chain
-lengths of run record "Own checks"). The scan flush of run "First full pass"
-shifted a pattern through all 16 chains and passed.
+The chains hold 14,117 flops in all, and the floorplan check of run "Split
+clock leaves, signed off" traced all chains with the lengths above. The
+scan flush of that run shifted a pattern through all 16 chains of the final
+netlist, 966 shifts at 5.0 ns with both clocks running, and passed.
 
 .. list-table::
    :header-rows: 1
@@ -482,31 +694,47 @@ timing, so leave them out of a capture:
   stood idle for 32 cycles, because ``COMMIT`` and ``BUSY`` follow the
   pipeline
 
-The testbench runs of run "First full pass" were bit-exact on the RTL and on
-the final netlist, in 15 of 15 bench items.
+In run "Split clock leaves, signed off", the 11 testbench runs were
+bit-exact on the RTL, and sign-off's gate-level simulation passed the same
+runs on the synthesized and the final netlist. The workload run measured
+6.00 cycles a pixel.
 
-Known limits
-------------
+Known limits and what is still open
+-----------------------------------
 
-These items are open as of commit ``927cdbc``.
+These items are open as of commit ``1e1a3b6``.
 
-- Setup in ``func`` at the slow corner misses by 81.3 ps (107 endpoints,
-  TNS -2.28 ns, run "First full pass"). The worst paths run inside the
-  green plane solver, from the carry-save pair sum into the cofactor and
-  dividend registers.
-- Hold misses by up to 15.2 ps on 2 to 6 paths from ``scan_in`` into the
-  first flop of a chain, at each corner.
-- Four clock-gate enables of ``line_buffer_2`` have a slew of 0.499 ns
-  against 0.32 ns at the slow corner, and one register clock pin of
-  ``line_buffer_2`` has a clock slew of 61.0 ps against 60 ps at the
-  typical corner.
-- The timing ECO on the routed database has been tried on a copy only, and
-  has no routed result.
-- Registers behind different clock gates arrive up to 90 ps apart at the
-  slow corner (sign-off's clock skew figure).
-- Detailed routing took 2 h 58 min at 12 threads and peaked at 41.5 GB,
-  and the whole build with sign-off took 5 h 24 min.
-- CI takes about an hour, most of it in timing-driven placement, against
-  the 20 minutes aimed at.
-- The SRAM views are placeholders with a typical corner only (see
-  `SRAMs`_).
+- Clock tree. Over all ``clk`` sinks, skew 115.6 ps and insertion 491.0 ps
+  at SS with sign-off's parasitics (83.6 and 370.8 ps at TT, 65.8 and
+  304.0 ps at FF), against aims of 40 ps and 350 ps, so the project's own
+  clock report fails on both (run "Split clock leaves, signed off"). The
+  skew is set by the 863 registers that useful skew delays to close setup
+  in ``solver_green``. Without them it was 47.9 ps and 424.0 ps on the
+  useful-skew layout. The balanced tree without useful skew reached
+  49.2 ps and 454.1 ps but missed setup by 32.5 ps after routing (runs
+  "Balanced clock tree" and "Reworked flow, routed"). ``s_axil_aclk``
+  reaches 11.7 ps and 433.7 ps. These stay on the pending list.
+- Setup margin. Setup at SS is met by 0.015 ps on
+  ``solver_green.cofactor[101]``, a carry chain that sizing and buffering no
+  longer improve at global routing. Any change ahead of routing can move it
+  either way.
+- Timing ECO. On this layout the ``eco`` stage found nothing to repair and
+  routed nothing. When it has to route, the router's first pass walks the
+  whole die (about an hour at 12 threads) and reads about 1,620 spacing
+  violations on M1 and M2 between nets that the stage did not touch, so an
+  ECO that touches a wire costs more than routing the block again (run
+  "ECO on the routed layout"). The cause of those read-back violations is
+  not known.
+- Detailed routing time. Detailed routing took 3 h 02 min at 12 threads and
+  39.9 GB (pass 0 left 23,830 violations), against an aim of 90 minutes (run
+  "Split clock leaves at global route").
+- Hand-off views. The timing models come as a pair for each corner, one
+  for max and one for min analysis, and are exact only for the SDC's input
+  driver (``BUFx4_ASAP7_75t_R``). Their clock-tree-path arcs are not
+  compared with flat timing. The views check passed (99 checks) on the
+  final views, which the sign-off run itself did not compare; a run of its
+  ``rebuilt`` check alone did (run "Split clock leaves, signed off").
+- Release 1.0 has not been made. A build of the whole flow from an empty
+  folder takes about six hours.
+- CI takes about an hour, most of it in timing-driven placement of 110,000
+  instances, against the 20 minutes aimed at.

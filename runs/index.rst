@@ -262,3 +262,13 @@ Area is the die.
      - 0 (23,830 in pass 0)
      - 244.08 x 164.16
      - `Split clock leaves at global route <grt_split.rst>`_
+   * - Split clock leaves, signed off
+     - frozen RTL, 102,479 cells
+     - sign-off (SIGNOFF PASS)
+     - 0.0
+     - 0.00
+     - 3.8
+     - 0
+     - 0
+     - 244.08 x 164.16
+     - `Split clock leaves, signed off <split_leaves_signoff.rst>`_

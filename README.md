@@ -8,64 +8,49 @@ spatial weights, and sends 16-bit RGB on a 48-bit AXI4-Stream at one pixel
 every six cycles. It is hardened flat as `forsythia_mfm` in ASAP7 at 1.2 GHz,
 with six 256x64 SRAMs, and configured over AXI4-Lite.
 
-![Routed block of run "Useful skew, routed", commit 0917ae2](runs/useful_skew_route_final.png)
+![Routed block of run "Split clock leaves, signed off", commit 1e1a3b6](runs/split_leaves_final.png)
 
-Status: not signed off. The last sign-off run is run "Useful skew,
-routed": `signoff run signoff/forsythia_mfm.toml --record` from commit
-`0917ae2`, on the layout that the flow of that commit builds through
-detailed routing, without the `eco` stage's repair. It ended SIGNOFF
-OPEN: 27 checks passed, and the two open ones are on the pending list:
-`slack` (setup -0.9 ps on one endpoint in `func` at SS; hold -11.2 ps at
-SS and -3.6 ps at TT on `scan_in[15]` into the head of the `s_axil_aclk`
-chain) and `clocks` (clock slew 84.5 ps at TT against 60 ps). The figures
-below come from that run unless a row names another.
-
-Since then, the `eco` stage was run on that routed layout (run "ECO on the
-routed layout"). Its repair session split the seven clock leaves over the
-slew limit and closed setup and hold on its own extraction, but its
-detailed route took an hour a pass over the whole die and stopped on a
-router error in its third pass, so no repaired layout exists. The leaf
-split and a deeper hold margin on the scan inputs now run in the
-global-route stage instead (run "Split clock leaves at global route"), so
-that the routed layout should need no ECO that touches a wire. That flow
-was routed in detail with no violations in 3 h 02 min at 12 threads, but
-its `eco` stage, `make finish`, the views and the sign-off run have not yet
-been run on it to the end, so none of its figures is a sign-off figure. On
-the `eco` stage's own extraction, which gave the same clock slews as
-sign-off before, the routed layout meets setup at SS with 0.0 ps on
-`solver_green.cofactor[101]`, hold with +20.9, +13.7 and +3.8 ps at SS, TT
-and FF, and the clock slew limit with 55.0 ps at worst (run "Split clock
-leaves at global route"). Everything
-still open is listed below and in `signoff/pending`.
+Status: signed off, release 1.0 not yet made. `signoff run
+signoff/forsythia_mfm.toml --record` from commit `1e1a3b6`, on the layout
+that the flow builds through its `eco` stage, ended SIGNOFF PASS: 29 checks
+passed, none open, and frozen, antenna, levels, faults and record not
+applicable (run "Split clock leaves, signed off"). The build was made stage
+by stage over several sessions, each stage keyed on the content of its
+inputs. A build of the same commit from an empty folder reproduced every
+database through placement byte for byte, and the release run from such a
+build has not been made yet. One of the project's own checks is open on
+that build: the clock report misses its skew and insertion aims (see Open
+items). The others passed, the views check on views written after the
+sign-off run by a corrected generator (run "Split clock leaves, signed
+off").
 
 ## Targets and results
 
 Figures name the run they come from, each recorded in `runs/`. Unless a row
-says otherwise, they come from run "Useful skew, routed" (sign-off run from
-commit `0917ae2` on the routed layout without the `eco` stage's repair,
-see above), and the timing figures are those of `signoff run` on the
-routed and extracted layout. The first full pass's figures (commit
-`07e4259`) are in run "First full pass".
+says otherwise, they come from run "Split clock leaves, signed off"
+(sign-off run from commit `1e1a3b6`, see above), and the timing figures are
+those of `signoff run` on the routed and extracted layout. The first full
+pass's figures (commit `07e4259`) are in run "First full pass".
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, 833 ps | not negative | -0.9 ps in `func` (1 of 28,957 endpoints, `solver_green.cofactor[101]`), +3,266 ps in `shift` | Useful skew, routed | open |
-| Setup slack at TT and FF in `func` | not negative | +149.6 ps (TT), +209.1 ps (FF) | Useful skew, routed | met |
-| Hold slack in both modes | not negative | -11.2 ps (SS), -3.6 ps (TT), +4.0 ps (FF), one endpoint (`scan_in[15]` into `s_axil_rdata[6]`, the head of the `s_axil_aclk` chain), the same in `func` and `shift` | Useful skew, routed | open |
-| Clock slew | 60 ps or less | 84.5 ps at TT on `config_load`, 29 of 14,121 clock pins over, in both modes | Useful skew, routed | open |
-| Slew, capacitance and fanout | the kit's and the specification's limits | no violation (`electrical`, 13 of 13) | Useful skew, routed | met |
+| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, 833 ps | not negative | +0.015 ps in `func` (`solver_green.cofactor[101]`), +3,272.6 ps in `shift` | Split clock leaves, signed off | met |
+| Setup slack at TT and FF in `func` | not negative | +149.0 ps (TT), +209.0 ps (FF) | Split clock leaves, signed off | met |
+| Hold slack in both modes | not negative | +16.0 ps (SS), +13.5 ps (TT), both on `scan_in[15]` into `s_axil_rdata[6]`; +3.8 ps (FF), `solver_green.bound[9]` into a scan input of `solver_red`; the same in `func` and `shift` | Split clock leaves, signed off | met |
+| Clock slew | 60 ps or less | 55.0 ps at TT (`line_buffer_2.bank[0].first_word[0]`), 0 of 14,121 clock pins over, in both modes | Split clock leaves, signed off | met |
+| Slew, capacitance and fanout | the kit's and the specification's limits | no violation (`electrical`, 13 of 13) | Split clock leaves, signed off | met |
 | Placed setup slack in `func` (ideal clocks) | -42 ps or better | -15.0 ps (TNS -0.09 ns) | Balanced clock tree | met |
-| Throughput (bench `workload`) | 6.0 cycles a pixel or fewer | 6.00 | Useful skew, routed | met |
-| Output bit-exact against the C model | every bench run | 15 of 15 bench items | Useful skew, routed | met |
-| Line and branch coverage | 90% each | 99.7% of lines, 98.4% of branches | Useful skew, routed | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 100% of both draws (30 of 30, 20 of 20) | Useful skew, routed | met |
-| Cells | about 50,000 planned, corrected to about 100,000 | 102,485 after synthesis, 116,034 in the final netlist (fill and taps aside) | Useful skew, routed, own checks | see below |
-| SLVT share of cells | 25% or less | 11.5% (13,384 of 116,034) | Useful skew, routed, own checks | met |
-| Idle to full-load standard-cell power | 15% or less | 8.2% (5.167 against 62.875 mW, with sign-off's extracted TT parasitics of the routed layout) | Useful skew, routed, own checks | met |
-| Utilization | 46% at the start | 46.0% at the floorplan, 52.7% after routing | Useful skew, routed, own checks | as planned |
-| Static IR drop per rail | 3% or less | 1.17% (8.2 mV) on VSS, 0.95% on VDD, at 83.0 mW | Useful skew, routed | met |
-| DRC and LVS | clean | `drc` 3 of 3 (on the deck's default 85 of 425 windows), `lvs` 7 of 7 | Useful skew, routed | met |
-| Routed layout, GDS, full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, `slack` and `clocks` open (on the pending list), with `--record` | Useful skew, routed | open |
+| Throughput (bench `workload`) | 6.0 cycles a pixel or fewer | 6.00 | Split clock leaves, signed off | met |
+| Output bit-exact against the C model | every bench run | 15 of 15 bench items | Split clock leaves, signed off | met |
+| Line and branch coverage | 90% each | 99.7% of lines, 98.4% of branches | Split clock leaves, signed off | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100% of both draws (30 of 30, 20 of 20) | Split clock leaves, signed off | met |
+| Cells | about 50,000 planned, corrected to about 100,000 | 102,479 after synthesis, 116,081 in the final netlist (fill and taps aside), 96,983 without buffers and ties (sign-off `size`) | Split clock leaves, signed off, own checks | see below |
+| SLVT share of cells | 25% or less | 11.6% (13,413 of 116,081) | Split clock leaves, signed off, own checks | met |
+| Idle to full-load standard-cell power | 15% or less | 8.3% (5.197 against 62.904 mW, with sign-off's extracted TT parasitics of the routed layout) | Split clock leaves, signed off, own checks | met |
+| Utilization | 46% at the start | 46.0% at the floorplan, 52.7% after routing | Split clock leaves, signed off, own checks | as planned |
+| Static IR drop per rail | 3% or less | 1.17% (8.2 mV) on VSS, 0.95% (6.7 mV) on VDD, at 83.1 mW | Split clock leaves, signed off | met |
+| DRC and LVS | clean | `drc` 3 of 3 (on the deck's default 85 of 425 windows), `lvs` 7 of 7 | Split clock leaves, signed off | met |
+| Routed layout, GDS, full sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, none open, with `--record` | Split clock leaves, signed off | met |
 
 The plan's estimate of 50,000 cells was off by a factor of two at the
 smallest size the function allows (`LANES` = 13, the lower end of its
@@ -82,19 +67,23 @@ routing, run from the power-grid database in a build folder of its own at
 routed in detail (run "Reworked flow, routed"). The "Useful skew" column is
 commit `2b79f61` from the same placement through global routing (run
 "Useful skew", second run), then routed in detail and signed off without
-the ECO stage's repair (run "Useful skew, routed").
+the ECO stage's repair (run "Useful skew, routed"). The "Split clock
+leaves" column is the same tree with the far clock leaves split and a
+deeper scan-input hold margin at global routing (commit `2071c90`, run
+"Split clock leaves at global route"), taken through the `eco` stage and
+signed off (run "Split clock leaves, signed off").
 
-| Stage | Figure | First full pass | Reworked flow | Useful skew | Run |
-| --- | --- | --- | --- | --- | --- |
-| Placement | WNS, TNS (ideal clocks) | -34.3 ps, -0.20 ns | -15.0 ps, -0.09 ns | same placement | Balanced clock tree |
-| Clock tree | `clk` skew and insertion at SS, with 5% derate | not measured this way | 49.2 ps and 454.1 ps (aims 40 and 350) | 114.6 ps and 519.5 ps over all sinks; 49.5 ps and 454.4 ps without the 863 delayed registers | Balanced clock tree, Useful skew |
-| Clock tree | WNS, TNS, worst hold | -94.5 ps, -1.20 ns, +3.5 ps | -43.8 ps, -0.52 ns, +14.9 ps | -16.2 ps, -0.10 ns, +10.0 ps | Balanced clock tree, Useful skew |
-| Clock tree | hold buffers | 7,156 (run "First clock tree and routing") | 5,038 | 5,634 | Balanced clock tree, Useful skew |
-| Global route | WNS, TNS, worst hold | -120.4 ps, not recorded, -2.0 ps (no repair) | -55.1 ps, -0.51 ns, +10.0 ps (after repair) | -16.2 ps, -0.04 ns, +9.5 ps (after repair) | Routing demand and time, Useful skew |
-| Global route | wire, overflow | 815,484 µm, 0 | 894,963 µm, 0 | 898,294 µm, 0 | Routing demand and time, Useful skew |
-| Detailed route | violations after pass 0, wall time | 25,077, 2 h 58 min at 12 threads | 23,584, 4 h 06 min at 8 threads, 38.6 GB | 24,047, 2 h 40 min at 12 threads, 40.2 GB | Reworked flow, routed; Useful skew, routed |
-| Routed, own extraction | setup WNS and TNS at SS, hold at SS / TT / FF | -81.3 ps, -2.28 ns; -15.2 / -9.6 / -12.9 ps (sign-off) | -32.5 ps, -0.18 ns; -25.5 / -12.9 / -3.4 ps (one endpoint each, `scan_in[15]`) | -0.9 ps, -0.00 ns; -6.1 / +0.1 / +4.1 ps (`scan_in[15]` at SS) | Reworked flow, routed; Useful skew, routed |
-| Routed, sign-off | setup WNS at SS in `func`, hold at SS / TT / FF | -81.3 ps; -15.2 / -9.6 / -12.9 ps | not taken to sign-off | -0.9 ps; -11.2 / -3.6 / +4.0 ps | First full pass; Useful skew, routed |
+| Stage | Figure | First full pass | Reworked flow | Useful skew | Split clock leaves | Run |
+| --- | --- | --- | --- | --- | --- | --- |
+| Placement | WNS, TNS (ideal clocks) | -34.3 ps, -0.20 ns | -15.0 ps, -0.09 ns | same placement | same placement | Balanced clock tree |
+| Clock tree | `clk` skew and insertion at SS, with 5% derate | not measured this way | 49.2 ps and 454.1 ps (aims 40 and 350) | 114.6 ps and 519.5 ps over all sinks; 49.5 ps and 454.4 ps without the 863 delayed registers | same tree | Balanced clock tree, Useful skew |
+| Clock tree | WNS, TNS, worst hold | -94.5 ps, -1.20 ns, +3.5 ps | -43.8 ps, -0.52 ns, +14.9 ps | -16.2 ps, -0.10 ns, +10.0 ps | same tree | Balanced clock tree, Useful skew |
+| Clock tree | hold buffers | 7,156 (run "First clock tree and routing") | 5,038 | 5,634 | same tree | Balanced clock tree, Useful skew |
+| Global route | WNS, TNS, worst hold | -120.4 ps, not recorded, -2.0 ps (no repair) | -55.1 ps, -0.51 ns, +10.0 ps (after repair) | -16.2 ps, -0.04 ns, +9.5 ps (after repair) | -19.0 ps, -0.04 ns, +9.6 ps (after repair, 9 leaves split) | Routing demand and time, Useful skew, Split clock leaves at global route |
+| Global route | wire, overflow | 815,484 µm, 0 | 894,963 µm, 0 | 898,294 µm, 0 | 898,506 µm, 0 | Routing demand and time, Useful skew, Split clock leaves at global route |
+| Detailed route | violations after pass 0, wall time | 25,077, 2 h 58 min at 12 threads | 23,584, 4 h 06 min at 8 threads, 38.6 GB | 24,047, 2 h 40 min at 12 threads, 40.2 GB | 23,830, 3 h 02 min at 12 threads, 39.9 GB | Reworked flow, routed; Useful skew, routed; Split clock leaves at global route |
+| Routed, own extraction | setup WNS and TNS at SS, hold at SS / TT / FF | -81.3 ps, -2.28 ns; -15.2 / -9.6 / -12.9 ps (sign-off) | -32.5 ps, -0.18 ns; -25.5 / -12.9 / -3.4 ps (one endpoint each, `scan_in[15]`) | -0.9 ps, -0.00 ns; -6.1 / +0.1 / +4.1 ps (`scan_in[15]` at SS) | 0.0 ps, 0.00 ns; +20.9 / +13.7 / +3.8 ps | Reworked flow, routed; Useful skew, routed; Split clock leaves, signed off |
+| Routed, sign-off | setup WNS at SS in `func`, hold at SS / TT / FF | -81.3 ps; -15.2 / -9.6 / -12.9 ps | not taken to sign-off | -0.9 ps; -11.2 / -3.6 / +4.0 ps | +0.015 ps; +16.0 / +13.5 / +3.8 ps | First full pass; Useful skew, routed; Split clock leaves, signed off |
 
 ## RTL freeze
 
@@ -107,55 +96,37 @@ failing test that calls for it.
 
 ## Open items
 
-- Setup. The routed layout with useful skew misses by 0.9 ps at SS on one
-  endpoint in sign-off (`solver_green.cofactor[101]`). The `eco` stage's
-  repair session closed it on its own extraction (+5.0 ps, six pin swaps),
-  but its route did not end (run "ECO on the routed layout"). Three
-  placement-region attempts missed earlier (run "Solver regions").
-- Hold. One endpoint, `scan_in[15]` into `s_axil_rdata[6]`, the head of
-  the `s_axil_aclk` chain, misses by 11.2 ps at SS and 3.6 ps at TT in
-  both modes. Its input delay counts from the mean arrival on `clk`, and
-  the `s_axil_aclk` registers are clocked later. The global-route stage
-  now repairs the scan inputs with 20 ps more margin, and the `eco` stage
-  with 10 ps more; that flow is routed but not yet signed off.
-- Clock slew. 29 of 14,121 clock pins exceed 60 ps at TT in sign-off, the
-  worst 84.5 ps at `config_load`, on seven leaves whose buffers stand 40 to
-  100 µm from some of their registers. The global-route stage now gives
-  each such group a buffer of its own (run "Split clock leaves at global
-  route"); that flow is routed but not yet signed off.
-- Clock tree. Over all `clk` sinks, skew 113.9 ps and insertion 490.0 ps
-  at SS with sign-off's parasitics (83.7 and 370.1 ps at TT, 65.9 and
-  303.6 ps at FF); without the 863 registers that useful skew delays,
-  47.9 ps and 424.0 ps. The aims are 40 ps and 350 ps, and the clock
-  report fails on both. `s_axil_aclk`: 11.9 ps and 433.1 ps.
-- Timing ECO. The `eco` stage runs in three sessions (repair, detailed
-  route, report). On the routed useful-skew layout its repair took 221 s
-  and changed 38 nets, but the router's first pass walked the whole die
-  (58 min at 12 threads) and read 664 spacing violations on M1 and about
-  955 on M2 between nets that the stage had not touched, the same counts
-  with or without a fresh global route. The router's incremental passes
-  cannot rip those nets up, and its third pass stopped on DRT-1231 at the
-  `SE` pins of two untouched scan flops, which restarts the route. An ECO
-  that touches a wire therefore costs more than routing the block again,
-  and the stage has no routed result on the block yet. Where the
-  read-back violations stand is not known; the route session now writes a
-  report for each pass.
-- Detailed routing time. 2 h 40 min at 12 threads and 40.2 GB for the
-  useful-skew layout (pass 0 left 24,047 violations), and 3 h 02 min and
-  39.9 GB with the split clock leaves (23,830), against an aim of 90
-  minutes. The speed-up over 4 h 06 min at 8 threads is the thread count
-  alone.
-- Hand-off views. The views in `views/` are those of the layout signed off
-  in run "Useful skew, routed", which is not the closing layout. The
-  views check passes 77 of its 78 checks on them and fails one: in the SS
-  Liberty model the setup check of `scan_en` reads 233.6 ps against
-  219.0 ps in flat timing (14.6 ps, over the 10 ps it allows). It also
-  reports that output hold slack in the models reads up to 27.5 ps (SS),
-  21.1 ps (TT) and 16.5 ps (FF) above the flat netlist's, which would
-  hide hold at the top by that much; the cause is not yet read.
-- Release 1.0 has not been made: the block is not signed off, and the
-  whole flow from an empty build folder (about 6 hours, more when the ECO
-  stage routes) has not been run in one session.
+- Clock tree. Over all `clk` sinks, skew 115.6 ps and insertion 491.0 ps
+  at SS with sign-off's parasitics (83.6 and 370.8 ps at TT, 65.8 and
+  304.0 ps at FF), against aims of 40 ps and 350 ps, so the clock report
+  fails on both (run "Split clock leaves, signed off"). The skew is set by
+  the 863 registers that useful skew delays to close setup in
+  `solver_green`; without them it was 47.9 ps and 424.0 ps on the
+  useful-skew layout. The balanced tree without useful skew reached
+  49.2 ps and 454.1 ps but missed setup by 32.5 ps after routing (runs
+  "Balanced clock tree" and "Reworked flow, routed"). `s_axil_aclk`:
+  11.7 ps and 433.7 ps. These stay on the pending list.
+- Setup margin. Setup at SS is met by 0.015 ps on
+  `solver_green.cofactor[101]`, a carry chain that sizing and buffering no
+  longer improve at global routing. Any change ahead of routing can move it
+  either way.
+- Timing ECO. On this layout the `eco` stage found nothing to repair and
+  routed nothing. When it has to route, the router's first pass walks the
+  whole die (about an hour at 12 threads) and reads about 1,620 spacing
+  violations on M1 and M2 between nets that the stage did not touch, and
+  an ECO that touches a wire therefore costs more than routing the block
+  again (run "ECO on the routed layout"). The cause of those read-back
+  violations is not known.
+- Detailed routing time. 3 h 02 min at 12 threads and 39.9 GB (pass 0 left
+  23,830 violations), against an aim of 90 minutes.
+- Hand-off views. The timing models come as a pair for each corner, one
+  for max and one for min analysis, and are exact only for the SDC's input
+  driver (`BUFx4_ASAP7_75t_R`). Their clock-tree-path arcs are not
+  compared with flat timing. The views check passed (99 checks) on the
+  final views, which the sign-off run itself did not compare; a run of its
+  `rebuilt` check alone did (run "Split clock leaves, signed off").
+- Release 1.0 has not been made. A build of the whole flow from an empty
+  folder takes about six hours.
 - CI takes about an hour, most of it in timing-driven placement of 110,000
   instances, against the 20 minutes aimed at.
 
@@ -172,7 +143,7 @@ from that command signs the block off.
 | `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the model checks, the flow through placement, `signoff run --early` and the floorplan check |
 | `make model`, `make cases` | Build and check the C model, regenerate `tests/cases/` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | One flow stage each, from `build/flow/` checkpoints |
-| `make views` | The hand-off views (GDS, LEF, netlist, SPEF, one SDC per mode, Liberty at SS, TT and FF) in `build/views/` |
+| `make views` | The hand-off views (GDS, LEF, netlist, SPEF, one SDC per mode, Liberty at SS, TT and FF for max and for min analysis) in `build/views/` |
 | `make signoff` | The whole flow to GDS and the views, then `signoff run signoff/forsythia_mfm.toml` and the project's own checks (floorplan, scan flush, reset, targets, clock report, views) |
 | `make clock_report`, `make check_views` | Two of the own checks alone, on the final database |
 | `make build/flow/images/route_demand.png` | The routing-demand map of the global route, and `route_violations.png` for the router's violations by pass |
