@@ -702,7 +702,7 @@ runs on the synthesized and the final netlist. The workload run measured
 Known limits and what is still open
 -----------------------------------
 
-These items are open as of commit ``1e1a3b6``.
+These items are open after run "Split clock leaves, signed off".
 
 - Clock tree. Over all ``clk`` sinks, skew 115.6 ps and insertion 491.0 ps
   at SS with sign-off's parasitics (83.6 and 370.8 ps at TT, 65.8 and
@@ -718,6 +718,13 @@ These items are open as of commit ``1e1a3b6``.
   ``solver_green.cofactor[101]``, a carry chain that sizing and buffering no
   longer improve at global routing. Any change ahead of routing can move it
   either way.
+- Hold margin. Hold at FF is met by 3.8 ps inside the block
+  (``solver_green.bound[9]`` into a scan input of ``solver_red``). A block timed
+  flat inside its top can read hold a few picoseconds worse than alone,
+  so the top must check the block's hold flat at FF.
+- SRAM views. ``fakeram_256x64`` has a typical-corner Liberty and no layout,
+  so every path at an SRAM pin, the SRAM power and the drop are
+  estimates until the real memory's views are put in.
 - Timing ECO. On this layout the ``eco`` stage found nothing to repair and
   routed nothing. When it has to route, the router's first pass walks the
   whole die (about an hour at 12 threads) and reads about 1,620 spacing

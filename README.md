@@ -110,6 +110,13 @@ failing test that calls for it.
   `solver_green.cofactor[101]`, a carry chain that sizing and buffering no
   longer improve at global routing. Any change ahead of routing can move it
   either way.
+- Hold margin. Hold at FF is met by 3.8 ps inside the block
+  (`solver_green.bound[9]` into a scan input of `solver_red`). A block timed
+  flat inside its top can read hold a few picoseconds worse than alone,
+  so the top must check the block's hold flat at FF.
+- SRAM views. `fakeram_256x64` has a typical-corner Liberty and no layout,
+  so every path at an SRAM pin, the SRAM power and the drop are
+  estimates until the real memory's views are put in.
 - Timing ECO. On this layout the `eco` stage found nothing to repair and
   routed nothing. When it has to route, the router's first pass walks the
   whole die (about an hour at 12 threads) and reads about 1,620 spacing
