@@ -236,9 +236,11 @@ was not changed for any of them.
      - Repair at global routing was turned off after one pass ran past 20
        minutes.
      - minor
-     - Tried again with a bounded effort once the tree is balanced, and
-       kept or dropped on the figures.
-     - global-route log of the closing run
+     - Tried again once the tree was balanced, and kept: on the layout with
+       split clock leaves it takes setup at SS from -40.0 to -19.0 ps
+       with hold met, and the whole global-route stage took 17.5 minutes.
+     - global-route log of the build from an empty folder that reproduced
+       run "Split clock leaves at global route"
    * - P9
      - On the routed useful-skew layout 29 register clock pins broke the
        60 ps clock slew limit at TT (84.5 ps at worst). The tree builder
