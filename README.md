@@ -158,7 +158,12 @@ from that command signs the block off.
 | `make images` | Layout pictures of the floorplan, placement, clock tree and final layout; `make build/flow/images/registers_cts.png` (or `_place`, `_final`) colors the registers by unit |
 
 Each stage reruns when the content of its inputs changes, so a stage whose
-inputs are unchanged is taken from `build/flow/` as it stands.
+inputs are unchanged is taken from `build/flow/` as it stands. Each layout
+stage runs at a thread count fixed in the `Makefile` (12 for detailed
+routing and the `eco` stage, 4 or 8 for the others), whatever `THREADS`
+says, because placement and routing results depend on it. A build of
+commit `d14069c` from an empty folder gave the same databases, byte for
+byte, as the recorded build from synthesis through global routing.
 
 ## Documents
 
