@@ -16,9 +16,10 @@ that the flow builds through its `eco` stage, ended SIGNOFF PASS: 29 checks
 passed, none open, and frozen, antenna, levels, faults and record not
 applicable (run "Split clock leaves, signed off"). The build was made stage
 by stage over several sessions, each stage keyed on the content of its
-inputs. A build of the same commit from an empty folder reproduced every
-database through placement byte for byte, and the release run from such a
-build has not been made yet. One of the project's own checks is open on
+inputs. A build from an empty folder (commit `d14069c`, whose flow
+inputs are those of the sign-off run) reproduced every database through
+detailed routing byte for byte, and the release run from that build has not
+been made yet. One of the project's own checks is open on
 that build: the clock report misses its skew and insertion aims (see Open
 items). The others passed, the views check on views written after the
 sign-off run by a corrected generator (run "Split clock leaves, signed
@@ -163,7 +164,11 @@ stage runs at a thread count fixed in the `Makefile` (12 for detailed
 routing and the `eco` stage, 4 or 8 for the others), whatever `THREADS`
 says, because placement and routing results depend on it. A build of
 commit `d14069c` from an empty folder gave the same databases, byte for
-byte, as the recorded build from synthesis through global routing.
+byte, as the recorded build from synthesis through detailed routing. Its
+stages took 4 min (synthesis), 4 min (floorplan, scan and power grid),
+41 min (placement), 60 min (clock tree), 18 min (global route) and
+3 h 08 min (detailed route, 12 threads, peak 40.3 GB), partly beside
+other runs.
 
 ## Documents
 
