@@ -271,3 +271,19 @@ was not changed for any of them.
        and the shortest path of each arc. The views check judges output
        hold within the same 10 ps as every other port.
      - views check of run "Split clock leaves, signed off"
+   * - P11
+     - The global-route and ``eco`` stages lower the scan inputs' minimum
+       input delay for their hold repair (by 20 ps and 10 ps) and then
+       set it back to 0 with a second ``set_input_delay -add_delay``,
+       which leaves the lowered value in force. Their hold tables after
+       the repair therefore read the scan-input paths low by that much:
+       the ``eco`` stage's table gives 6.0 ps at SS after a repair that
+       changed nothing, against 20.9 ps before it.
+     - minor
+     - Not fixed in release 1.0. The error is on the safe side (any later
+       repair in the same session works against the lowered delay), and
+       sign-off and the ``eco`` stage's report session read the
+       constraints anew. Replacing the delay, rather than adding to it,
+       changes the global-route stage's key and so needs a new build.
+     - ``eco`` stage log of run "Release 1.0" (``scan_in[15]`` at 4.13 ps
+       before and after the reset of the delay)

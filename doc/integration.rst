@@ -43,13 +43,10 @@ adds that cell's delay into the pin, and they are exact only for that
 driver. The views check compares the models with the flat netlist port by
 port, but not their clock-tree-path arcs.
 
-Both libraries of each corner were written after the sign-off run, from the
-same database, and the max libraries differ from the earlier ones by the
-handling of the input drivers. The sign-off run compared the earlier views
-with the build, and a later run of its ``rebuilt`` check alone found all
-nine committed views equal to the build. The views check passed on them
-(99 checks), with every model within 1.4 ps of flat timing port by port
-(run "Split clock leaves, signed off").
+The release sign-off found all nine committed views equal to the ones that
+its build wrote (``rebuilt``), and the views check passed on them (99
+checks), with every model within 1.4 ps of flat timing port by port (runs
+"Split clock leaves, signed off" and "Release 1.0").
 
 The ports and registers are specified in the document *Forsythia-MFM
 interface*, and the function in *Forsythia-MFM specification*.
@@ -57,12 +54,14 @@ interface*, and the function in *Forsythia-MFM specification*.
 Sign-off results
 ----------------
 
-The block is signed off. ``signoff run signoff/forsythia_mfm.toml --record``
-from commit ``1e1a3b6`` ended SIGNOFF PASS on the routed layout that you
-receive, with 29 checks passed and none open (run "Split clock leaves, signed
-off"). Each figure in these notes names the run that it comes from, as
-recorded in the runs folder, and the figures that describe the delivered
-layout come from that run. The project's own checks ran on the same build,
+The block is signed off, and you receive release 1.0, commit ``205efa3``.
+A fresh clone was built from an empty folder, and ``make signoff`` and
+``signoff run signoff/forsythia_mfm.toml --release`` on that build both
+ended SIGNOFF PASS, with 30 checks passed and none open (run "Release
+1.0"). The build gave the layout of run "Split clock leaves, signed off"
+byte for byte. Each figure in these notes names the run that it comes
+from, as recorded in the runs folder, and the figures that describe the
+delivered layout come from the release run. The project's own checks ran on the same build,
 and one of them is open, the clock report, which misses its skew and
 insertion aims (see `Known limits and what is still open`_).
 
@@ -127,7 +126,7 @@ half of the gap between the south macros of exposures 0 and 1. No pin is
 placed on the north edge.
 
 The positions below are pin centers, read from the LEF abstract of run
-"Split clock leaves, signed off", which is the one that you receive. Pins are
+"Release 1.0", which is the one that you receive. Pins are
 placed once, in the floorplan stage, and no later stage moves them.
 
 .. list-table::
@@ -227,7 +226,7 @@ have no external delay. Each one is bounded to one period of its own clock
 from the pin, with no hold check.
 
 With these budgets, the port paths inside the block keep the margins below
-in ``func`` (run "Split clock leaves, signed off"). Each is the worst of
+in ``func`` (run "Release 1.0"). Each is the worst of
 sign-off's slacks over the paths that start or end at a port, the resets
 aside.
 
@@ -350,7 +349,7 @@ TT and 2.1 ps at FF.
      - 250.6, 256.1, 260.2
      - 9.5
 
-All figures come from run "Split clock leaves, signed off", with sign-off's
+All figures come from run "Release 1.0", with sign-off's
 extracted parasitics. The mean arrival is sign-off's, as written into the
 SDC files. The insertion and skew columns come from the project's own clock
 report over the 13,526 ``clk`` sinks (six of them SRAMs) and the 601
@@ -379,8 +378,7 @@ clocks that are not derived from one source, or a divider that can slip by
 one ``clk`` cycle, are not supported.
 
 The worst slack of the paths between the domains in ``func`` is below, read
-from sign-off's slack of each endpoint (run "Split clock leaves, signed
-off"). That list keeps only the worst path of each endpoint, so a crossing
+from sign-off's slack of each endpoint (run "Release 1.0"). That list keeps only the worst path of each endpoint, so a crossing
 path whose endpoint has a worse path within one clock is not listed. No
 ``s_axil_aclk`` endpoint has its worst setup path from ``clk``, and for those
 paths the table gives the worst setup slack of all paths that
@@ -454,7 +452,7 @@ At power-up, use this sequence:
 
 1. Start ``clk`` and ``s_axil_aclk``.
 2. Assert both resets and hold them for at least 16 cycles of ``clk``.
-   The reset check of run "Split clock leaves, signed off" holds them that
+   The reset check of run "Release 1.0" holds them that
    long on the final netlist from a state in which every register is
    unknown, and all control outputs were known through the 299 cycles after
    the release. The same check asserts each reset alone, the core reset in
@@ -519,7 +517,7 @@ again with your feed points.
    * - Static drop left to the top within the 3% budget, worst rail
      - 1.83% (12.79 mV), the 3% less the drop on ``VSS``
 
-All figures come from run "Split clock leaves, signed off". The workload
+All figures come from run "Release 1.0". The workload
 power and the drops are sign-off's. The full-load, idle and SRAM figures come
 from the project's own targets check at TT with sign-off's extracted
 parasitics, which takes the load window of the workload run from 7,805 to
@@ -576,7 +574,7 @@ from an SRAM pin is therefore an estimate, as is the SRAM power. The
 placeholder needs 50 ps of hold on its inputs, and the registers in front of
 each macro are placed in a strip along its pin face with room for the hold
 buffers. Beyond that 50 ps, the write data inputs keep only +5.6 ps of hold
-slack at FF (run "Split clock leaves, signed off").
+slack at FF (run "Release 1.0").
 
 You must put the real memory's views in place of the placeholder: LEF and
 GDS of the same size and pin face, Liberty at SS, TT and FF, and a
@@ -694,7 +692,7 @@ timing, so leave them out of a capture:
   stood idle for 32 cycles, because ``COMMIT`` and ``BUSY`` follow the
   pipeline
 
-In run "Split clock leaves, signed off", the 11 testbench runs were
+In run "Release 1.0", the 11 testbench runs were
 bit-exact on the RTL, and sign-off's gate-level simulation passed the same
 runs on the synthesized and the final netlist. The workload run measured
 6.00 cycles a pixel.
@@ -702,12 +700,12 @@ runs on the synthesized and the final netlist. The workload run measured
 Known limits and what is still open
 -----------------------------------
 
-These items are open after run "Split clock leaves, signed off".
+These items are open after run "Release 1.0", as in the README.
 
 - Clock tree. Over all ``clk`` sinks, skew 115.6 ps and insertion 491.0 ps
   at SS with sign-off's parasitics (83.6 and 370.8 ps at TT, 65.8 and
   304.0 ps at FF), against aims of 40 ps and 350 ps, so the project's own
-  clock report fails on both (run "Split clock leaves, signed off"). The
+  clock report fails on both (run "Release 1.0"). The
   skew is set by the 863 registers that useful skew delays to close setup
   in ``solver_green``. Without them it was 47.9 ps and 424.0 ps on the
   useful-skew layout. The balanced tree without useful skew reached
@@ -738,10 +736,8 @@ These items are open after run "Split clock leaves, signed off".
 - Hand-off views. The timing models come as a pair for each corner, one
   for max and one for min analysis, and are exact only for the SDC's input
   driver (``BUFx4_ASAP7_75t_R``). Their clock-tree-path arcs are not
-  compared with flat timing. The views check passed (99 checks) on the
-  final views, which the sign-off run itself did not compare; a run of its
-  ``rebuilt`` check alone did (run "Split clock leaves, signed off").
-- Release 1.0 has not been made. A build of the whole flow from an empty
-  folder takes about six hours.
+  compared with flat timing.
+- A build of the whole flow from an empty folder takes about six hours,
+  half of it in detailed routing (run "Release 1.0").
 - CI takes about an hour, most of it in timing-driven placement of 110,000
   instances, against the 20 minutes aimed at.

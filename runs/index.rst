@@ -272,3 +272,13 @@ Area is the die.
      - 0
      - 244.08 x 164.16
      - `Split clock leaves, signed off <split_leaves_signoff.rst>`_
+   * - Release 1.0
+     - frozen RTL, 102,479 cells
+     - sign-off (SIGNOFF PASS, ``--release``)
+     - 0.0
+     - 0.00
+     - 3.8
+     - 0
+     - 0
+     - 244.08 x 164.16
+     - `Release 1.0 <release_1_0.rst>`_

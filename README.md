@@ -8,50 +8,47 @@ spatial weights, and sends 16-bit RGB on a 48-bit AXI4-Stream at one pixel
 every six cycles. It is hardened flat as `forsythia_mfm` in ASAP7 at 1.2 GHz,
 with six 256x64 SRAMs, and configured over AXI4-Lite.
 
-![Routed block of run "Split clock leaves, signed off", commit 1e1a3b6](runs/split_leaves_final.png)
+![Routed block of release 1.0 (the layout of run "Split clock leaves, signed off", byte for byte)](runs/split_leaves_final.png)
 
-Status: signed off, release 1.0 not yet made. `signoff run
-signoff/forsythia_mfm.toml --record` from commit `1e1a3b6`, on the layout
-that the flow builds through its `eco` stage, ended SIGNOFF PASS: 29 checks
-passed, none open, and frozen, antenna, levels, faults and record not
-applicable (run "Split clock leaves, signed off"). The build was made stage
-by stage over several sessions, each stage keyed on the content of its
-inputs. A build from an empty folder (commit `d14069c`, whose flow
-inputs are those of the sign-off run) reproduced every database through
-detailed routing byte for byte, and the release run from that build has not
-been made yet. One of the project's own checks is open on
-that build: the clock report misses its skew and insertion aims (see Open
-items). The others passed, the views check on views written after the
-sign-off run by a corrected generator (run "Split clock leaves, signed
-off").
+Status: release 1.0 is commit `205efa3`, signed off. A fresh clone built
+from an empty folder with `make` (run "Release 1.0"), then `make signoff`
+and `signoff run signoff/forsythia_mfm.toml --release` on that build, both
+ended SIGNOFF PASS: 30 checks passed, none open, and frozen, antenna,
+levels and faults not applicable. The build gave the databases of run
+"Split clock leaves, signed off" byte for byte, from synthesis to the
+final layout. One of the project's own checks is open on that build: the
+clock report misses its skew and insertion aims (see Open items). The
+others passed: floorplan, scan flush, reset, targets (SLVT share,
+utilization, idle to full-load power) and views.
 
 ## Targets and results
 
-Figures name the run they come from, each recorded in `runs/`. Unless a row
-says otherwise, they come from run "Split clock leaves, signed off"
-(sign-off run from commit `1e1a3b6`, see above), and the timing figures are
-those of `signoff run` on the routed and extracted layout. The first full
-pass's figures (commit `07e4259`) are in run "First full pass".
+Figures name the run they come from, each recorded in `runs/`. Every row
+comes from run "Release 1.0" (commit `205efa3`): the timing figures are
+those of its `signoff run --release` on the routed and extracted layout,
+and the rest come from the same command, from the project's own checks in
+its `make signoff`, or from its build's reports where the row says so. The
+first full pass's figures (commit `07e4259`) are in run "First full pass".
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, 833 ps | not negative | +0.015 ps in `func` (`solver_green.cofactor[101]`), +3,272.6 ps in `shift` | Split clock leaves, signed off | met |
-| Setup slack at TT and FF in `func` | not negative | +149.0 ps (TT), +209.0 ps (FF) | Split clock leaves, signed off | met |
-| Hold slack in both modes | not negative | +16.0 ps (SS), +13.5 ps (TT), both on `scan_in[15]` into `s_axil_rdata[6]`; +3.8 ps (FF), `solver_green.bound[9]` into a scan input of `solver_red`; the same in `func` and `shift` | Split clock leaves, signed off | met |
-| Clock slew | 60 ps or less | 55.0 ps at TT (`line_buffer_2.bank[0].first_word[0]`), 0 of 14,121 clock pins over, in both modes | Split clock leaves, signed off | met |
-| Slew, capacitance and fanout | the kit's and the specification's limits | no violation (`electrical`, 13 of 13) | Split clock leaves, signed off | met |
-| Placed setup slack in `func` (ideal clocks) | -42 ps or better | -15.0 ps (TNS -0.09 ns) | Balanced clock tree | met |
-| Throughput (bench `workload`) | 6.0 cycles a pixel or fewer | 6.00 | Split clock leaves, signed off | met |
-| Output bit-exact against the C model | every bench run | 15 of 15 bench items | Split clock leaves, signed off | met |
-| Line and branch coverage | 90% each | 99.7% of lines, 98.4% of branches | Split clock leaves, signed off | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 100% of both draws (30 of 30, 20 of 20) | Split clock leaves, signed off | met |
-| Cells | about 50,000 planned, corrected to about 100,000 | 102,479 after synthesis, 116,081 in the final netlist (fill and taps aside), 96,983 without buffers and ties (sign-off `size`) | Split clock leaves, signed off, own checks | see below |
-| SLVT share of cells | 25% or less | 11.6% (13,413 of 116,081) | Split clock leaves, signed off, own checks | met |
-| Idle to full-load standard-cell power | 15% or less | 8.3% (5.197 against 62.904 mW, with sign-off's extracted TT parasitics of the routed layout) | Split clock leaves, signed off, own checks | met |
-| Utilization | 46% at the start | 46.0% at the floorplan, 52.7% after routing | Split clock leaves, signed off, own checks | as planned |
-| Static IR drop per rail | 3% or less | 1.17% (8.2 mV) on VSS, 0.95% (6.7 mV) on VDD, at 83.1 mW | Split clock leaves, signed off | met |
-| DRC and LVS | clean | `drc` 3 of 3 (on the deck's default 85 of 425 windows), `lvs` 7 of 7 | Split clock leaves, signed off | met |
-| Routed layout, GDS, full sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, none open, with `--record` | Split clock leaves, signed off | met |
+| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, 833 ps | not negative | +0.015 ps in `func` (`solver_green.cofactor[101]`), +3,272.6 ps in `shift` | Release 1.0 | met |
+| Setup slack at TT and FF in `func` | not negative | +149.0 ps (TT), +209.0 ps (FF) | Release 1.0 | met |
+| Hold slack in both modes | not negative | +16.0 ps (SS), +13.5 ps (TT), both on `scan_in[15]` into `s_axil_rdata[6]`; +3.8 ps (FF), `solver_green.bound[9]` into a scan input of `solver_red`; the same in `func` and `shift` | Release 1.0 | met |
+| Clock slew | 60 ps or less | 55.0 ps at TT (`line_buffer_2.bank[0].first_word[0]`), 0 of 14,121 clock pins over, in both modes | Release 1.0 | met |
+| Slew, capacitance and fanout | the kit's and the specification's limits | no violation (`electrical`, 13 of 13) | Release 1.0 | met |
+| Placed setup slack in `func` (ideal clocks) | -42 ps or better | -15.0 ps (TNS -0.09 ns), from the build's placement report | Release 1.0 | met |
+| Throughput (bench `workload`) | 6.0 cycles a pixel or fewer | 6.00 | Release 1.0 | met |
+| Output bit-exact against the C model | every bench run | 15 of 15 bench items | Release 1.0 | met |
+| Line and branch coverage | 90% each | 99.7% of lines, 98.4% of branches | Release 1.0 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100% of both draws (30 of 30, 20 of 20) | Release 1.0 | met |
+| Cells | about 50,000 planned, corrected to about 100,000 | 102,479 after synthesis, 116,081 in the final netlist (fill and taps aside), 96,983 without buffers and ties (sign-off `size`) | Release 1.0, own checks | see below |
+| SLVT share of cells | 25% or less | 11.6% (13,413 of 116,081) | Release 1.0, own checks | met |
+| Idle to full-load standard-cell power | 15% or less | 8.3% (5.197 against 62.904 mW, with sign-off's extracted TT parasitics of the routed layout) | Release 1.0, own checks | met |
+| Utilization | 46% at the start | 46.0% at the floorplan, 52.7% after routing | Release 1.0, own checks | as planned |
+| Static IR drop per rail | 3% or less | 1.17% (8.2 mV) on VSS, 0.95% (6.7 mV) on VDD, at 83.1 mW | Release 1.0 | met |
+| DRC and LVS | clean | `drc` 3 of 3 (on the deck's default 85 of 425 windows), `lvs` 7 of 7 | Release 1.0 | met |
+| Routed layout, GDS, full sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, none open, with `--release` (the record and the locked limits compared) | Release 1.0 | met |
 
 The plan's estimate of 50,000 cells was off by a factor of two at the
 smallest size the function allows (`LANES` = 13, the lower end of its
@@ -100,7 +97,7 @@ failing test that calls for it.
 - Clock tree. Over all `clk` sinks, skew 115.6 ps and insertion 491.0 ps
   at SS with sign-off's parasitics (83.6 and 370.8 ps at TT, 65.8 and
   304.0 ps at FF), against aims of 40 ps and 350 ps, so the clock report
-  fails on both (run "Split clock leaves, signed off"). The skew is set by
+  fails on both (runs "Split clock leaves, signed off" and "Release 1.0"). The skew is set by
   the 863 registers that useful skew delays to close setup in
   `solver_green`; without them it was 47.9 ps and 424.0 ps on the
   useful-skew layout. The balanced tree without useful skew reached
@@ -125,17 +122,25 @@ failing test that calls for it.
   an ECO that touches a wire therefore costs more than routing the block
   again (run "ECO on the routed layout"). The cause of those read-back
   violations is not known.
-- Detailed routing time. 3 h 02 min at 12 threads and 39.9 GB (pass 0 left
-  23,830 violations), against an aim of 90 minutes.
+- Detailed routing time. 3 h 08 min at 12 threads and 40.3 GB (pass 0 left
+  23,830 violations), against an aim of 90 minutes (run "Release 1.0").
 - Hand-off views. The timing models come as a pair for each corner, one
   for max and one for min analysis, and are exact only for the SDC's input
   driver (`BUFx4_ASAP7_75t_R`). Their clock-tree-path arcs are not
-  compared with flat timing. The views check passed (99 checks) on the
-  final views, which the sign-off run itself did not compare; a run of its
-  `rebuilt` check alone did (run "Split clock leaves, signed off").
-- Release 1.0 has not been made. A build of the whole flow from an empty
-  folder takes about six hours.
-- CI takes about an hour, most of it in timing-driven placement of 110,000
+  compared with flat timing. The views check passed (99 checks), and
+  sign-off's `rebuilt` found the committed views equal to the build (run
+  "Release 1.0").
+- Hold tables after repair. The global-route and `eco` stages lower the
+  scan inputs' minimum input delay for their hold repair (by 20 ps and
+  10 ps) and set it back to 0 with a second `set_input_delay -add_delay`,
+  which does not replace the first: the stages' own hold figures after
+  the repair stay low by that much on the scan inputs (6.0 ps at SS in
+  the `eco` stage's table against 20.9 ps before it, with nothing
+  changed). The error is on the safe side and leaves sign-off untouched;
+  the scripts are not changed in release 1.0 (run "Release 1.0").
+- A build of the whole flow from an empty folder takes about six hours,
+  half of it in detailed routing, and `make signoff` another 1 h 40 min.
+- CI takes about 50 minutes (2,980 s at the last landing), most of it in timing-driven placement of 110,000
   instances, against the 20 minutes aimed at.
 
 ## Using the repository
@@ -162,13 +167,15 @@ Each stage reruns when the content of its inputs changes, so a stage whose
 inputs are unchanged is taken from `build/flow/` as it stands. Each layout
 stage runs at a thread count fixed in the `Makefile` (12 for detailed
 routing and the `eco` stage, 4 or 8 for the others), whatever `THREADS`
-says, because placement and routing results depend on it. A build of
-commit `d14069c` from an empty folder gave the same databases, byte for
-byte, as the recorded build from synthesis through detailed routing. Its
-stages took 4 min (synthesis), 4 min (floorplan, scan and power grid),
-41 min (placement), 60 min (clock tree), 18 min (global route) and
-3 h 08 min (detailed route, 12 threads, peak 40.3 GB), partly beside
-other runs.
+says, because placement and routing results depend on it. The release
+build from an empty folder gave the same databases, byte for byte, as the
+recorded build of run "Split clock leaves, signed off". Its stages took
+4 min (synthesis), 4 min (floorplan, scan and power grid), 41 min
+(placement), 60 min (clock tree), 18 min (global route), 3 h 08 min
+(detailed route, 12 threads, peak 40.3 GB), 24 min (`eco`), 10 min
+(`finish`) and 10 min (`make -j3 views`), about six hours in all; `make
+signoff` then took 65 min for `signoff run` and 33 min for the own checks
+(run "Release 1.0").
 
 ## Documents
 
