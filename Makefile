@@ -223,7 +223,7 @@ $(B)/images/route_violations.png: $(B)/images/route_demand.png
 # Sign-off
 # The project's own checks follow the command, each reporting its own result. They run whatever the
 # command's verdict, and the target fails if either part does.
-PROJECT_CHECKS := $(MAKE) -k check_floorplan scan_shift xcheck check_targets clock_report check_views
+PROJECT_CHECKS := $(MAKE) -k check_floorplan scan_shift xcheck check_targets clock_report check_views crossing_report
 signoff: finish views
 	status=0; signoff run signoff/forsythia_mfm.toml || status=$$?; \
 	$(PROJECT_CHECKS) || status=1; exit $$status
@@ -231,7 +231,7 @@ signoff: finish views
 # Own checks
 # Each ends on its own PASS or FAIL line. The floorplan check runs inside openroad, so its time limit and
 # a crash are reported here.
-.PHONY: check_floorplan scan_shift xcheck check_targets clock_report check_views
+.PHONY: check_floorplan scan_shift xcheck check_targets clock_report check_views crossing_report
 check_floorplan:
 	timeout 1800 $(OPENROAD) scripts/check_floorplan.tcl || { status=$$?; case $$status in \
 	  1) ;; \
@@ -254,6 +254,9 @@ clock_report:
 
 check_views:
 	scripts/check_views.sh $(VIEWS) $(B)/8_final.odb build/signoff/forsythia_mfm
+
+crossing_report:
+	scripts/crossing_report.sh $(VIEWS)
 
 # CI
 ci:

@@ -377,14 +377,16 @@ register write, act on it in the wrong cycle or read a wrong status. Two
 clocks that are not derived from one source, or a divider that can slip by
 one ``clk`` cycle, are not supported.
 
-The worst slack of the paths between the domains in ``func`` is below, read
-from sign-off's slack of each endpoint (run "Release 1.0"). That list keeps only the worst path of each endpoint, so a crossing
-path whose endpoint has a worse path within one clock is not listed. No
-``s_axil_aclk`` endpoint has its worst setup path from ``clk``, and for those
-paths the table gives the worst setup slack of all paths that
-``s_axil_aclk`` captures, which bounds them. A search of all crossing paths
-was not run, so the true worst slack of a direction can lie below the listed
-one, though never below the block's worst slack in `Sign-off results`_.
+The worst slack of the paths between the domains in ``func`` is below. It
+comes from the project's crossing report (``make crossing_report``), which
+reads the hand-off netlist, SPEF and ``func`` SDC in one OpenROAD session a
+corner and searches every path launched by one clock and captured by the
+other, one path for each endpoint, in both directions. The table gives the
+paths that start at a register or SRAM of the launching clock, whatever they
+end at (registers, clock-gate enables and output ports); paths from input
+ports that are timed against both clocks (``scan_in``) are listed after it.
+The report ran on the views of run "Release 1.0" after its sign-off runs,
+and ended ``crossing_report: PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -394,32 +396,42 @@ one, though never below the block's worst slack in `Sign-off results`_.
      - SS (ps)
      - TT (ps)
      - FF (ps)
-     - Worst listed path
-   * - ``s_axil_aclk`` to ``clk``
+     - Worst path
+   * - ``s_axil_aclk`` to ``clk`` (261 endpoints)
      - setup
      - +317.4
-     - +579.0
-     - +645.1
-     - ``commit_toggle`` to the clock gate of ``live`` at SS,
-       ``axil_reset.rst_reg_n`` to ``live.status[0]`` at TT and FF
+     - +471.8
+     - +559.4
+     - ``commit_toggle`` to the clock gate of ``live``
    * - ``s_axil_aclk`` to ``clk``
      - hold
      - +83.7
      - +50.5
      - +22.9
      - ``bank_black_level`` to ``cfg_black_level``
-   * - ``clk`` to ``s_axil_aclk``
+   * - ``clk`` to ``s_axil_aclk`` (6 endpoints)
      - setup
-     - not listed, at least +108.6
-     - not listed, at least +260.1
-     - not listed, at least +280.1
-     - none
+     - +408.5
+     - +532.5
+     - +595.1
+     - ``busy`` to ``s_axil_rdata[8]``
    * - ``clk`` to ``s_axil_aclk``
      - hold
      - +64.1
      - +49.7
      - +40.8
      - ``live.status[1]`` to ``s_axil_rdata[1]``
+
+With the paths from input ports, the worst crossing setup slacks are those
+of ``scan_in`` into scan inputs: +219.1, +260.7 and +280.3 ps from ``clk``
+to ``s_axil_aclk``, and +53.6, +168.8 and +234.4 ps from ``s_axil_aclk`` to
+``clk``, at SS, TT and FF. The worst crossing hold is ``scan_in[15]`` into
+the scan input of ``s_axil_rdata[6]``, +16.0, +14.1 and +16.3 ps. In the
+block's timing these ports carry budgets against both clocks, and a top
+that drives them from one clock needs only that clock's paths. The report's
+hold of ``scan_in[15]`` at TT reads 0.6 ps above sign-off's (+13.5 ps),
+within the 2 ps that the views check allows between the views and
+sign-off.
 
 Resets
 ------

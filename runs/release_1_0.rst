@@ -228,8 +228,58 @@ The same items as the README's open items: the clock report's skew and
 insertion aims, the 0.015 ps setup margin at SS, the 3.8 ps hold margin
 at FF, the placeholder SRAM views, the ECO stage's routing cost,
 detailed routing time against its aim, CI time against its aim, the
-views' models, the crossing search between the clocks, the drop at mean
-rather than full-load power, and the two hold tables above.
+views' models, the drop at mean rather than full-load power, and the two
+hold tables above. The search of all paths between the clocks, open at the
+release, was made after it (below).
+
+Clock crossings, after the release
+----------------------------------
+
+``scripts/crossing_report.sh`` (``make crossing_report``, now one of the
+own checks of ``make signoff``) was written after the release runs and run
+on this build's views. It reads ``forsythia_mfm.v``, ``forsythia_mfm.spef``
+and ``forsythia_mfm_func.sdc`` in one OpenROAD session a corner and
+searches every path launched by one clock and captured by the other, one
+path for each endpoint. "internal" starts at the registers and SRAMs of the
+launching clock; "all" adds the input ports timed against it::
+
+    corner direction                    check  scope        slack_ps    paths  worst path
+    SS     clk to s_axil_aclk           setup  internal        408.5        6  busy to s_axil_rdata[8]/D
+    SS     clk to s_axil_aclk           setup  all             219.1        7  scan_in[15] to s_axil_rdata[6]/SI
+    SS     clk to s_axil_aclk           hold   internal         64.1        6  live.status[1] to s_axil_rdata[1]/D
+    SS     clk to s_axil_aclk           hold   all              16.0        7  scan_in[15] to s_axil_rdata[6]/SI
+    SS     s_axil_aclk to clk           setup  internal        317.4      261  commit_toggle to live.live_gate.latch_gate/ENA
+    SS     s_axil_aclk to clk           setup  all              53.6      276  scan_in[14] to beat_unit.samples_1[386]/SI
+    SS     s_axil_aclk to clk           hold   internal         83.7      261  bank_black_level[20] to cfg_black_level[20]/D
+    SS     s_axil_aclk to clk           hold   all              83.7      276  as internal
+    TT     clk to s_axil_aclk           setup  internal        532.5        6  busy to s_axil_rdata[8]/D
+    TT     clk to s_axil_aclk           setup  all             260.7        7  scan_in[15] to s_axil_rdata[6]/SI
+    TT     clk to s_axil_aclk           hold   internal         49.7        6  live.status[1] to s_axil_rdata[1]/D
+    TT     clk to s_axil_aclk           hold   all              14.1        7  scan_in[15] to s_axil_rdata[6]/SI
+    TT     s_axil_aclk to clk           setup  internal        471.8      261  commit_toggle to live.live_gate.latch_gate/ENA
+    TT     s_axil_aclk to clk           setup  all             168.8      276  scan_in[11] to line_buffer_0.bank[0].second_word[19]/SI
+    TT     s_axil_aclk to clk           hold   internal         50.5      261  bank_black_level[22] to cfg_black_level[22]/D
+    TT     s_axil_aclk to clk           hold   all              50.5      276  as internal
+    FF     clk to s_axil_aclk           setup  internal        595.1        6  busy to s_axil_rdata[8]/D
+    FF     clk to s_axil_aclk           setup  all             280.3        7  scan_in[15] to s_axil_rdata[6]/SI
+    FF     clk to s_axil_aclk           hold   internal         40.8        6  live.status[1] to s_axil_rdata[1]/D
+    FF     clk to s_axil_aclk           hold   all              16.3        7  scan_in[15] to s_axil_rdata[6]/SI
+    FF     s_axil_aclk to clk           setup  internal        559.4      261  commit_toggle to live.live_gate.latch_gate/ENA
+    FF     s_axil_aclk to clk           setup  all             234.4      276  scan_in[7] to cfg_gain[31]/SI
+    FF     s_axil_aclk to clk           hold   internal         22.9      261  bank_black_level[22] to cfg_black_level[22]/D
+    FF     s_axil_aclk to clk           hold   all              22.9      276  as internal
+    crossing_report: PASS, both directions at SS, TT and FF, see build/checks/crossing/results.txt (141 s)
+
+The integration notes had given the ``clk`` to ``s_axil_aclk`` setup only
+as lower bounds (+108.6, +260.1 and +280.1 ps), and the ``s_axil_aclk`` to
+``clk`` setup at TT and FF from the worst path of each endpoint (+579.0 and
++645.1 ps), which missed the clock-gate enable of ``live`` (+471.8 and
++559.4 ps). The same views gave the same table on the build of run "Split
+clock leaves, signed off". With ``set_clock_uncertainty -setup 500``
+added for ``s_axil_aclk`` to a copy of the SDC, the report failed as it
+should::
+
+    crossing_report: FAIL, setup from clk to s_axil_aclk (all) at FF: -194.7 ps; setup from clk to s_axil_aclk (internal) at SS: -66.5 ps; setup from clk to s_axil_aclk (all) at SS: -255.9 ps; setup from clk to s_axil_aclk (all) at TT: -214.3 ps (141 s)
 
 The layout is that of run "Split clock leaves, signed off", whose picture
 is ``split_leaves_final.png`` and register map

@@ -19,7 +19,9 @@ levels and faults not applicable. The build gave the databases of run
 final layout. One of the project's own checks is open on that build: the
 clock report misses its skew and insertion aims (see Open items). The
 others passed: floorplan, scan flush, reset, targets (SLVT share,
-utilization, idle to full-load power) and views.
+utilization, idle to full-load power) and views. The clock-crossing
+report, added to the own checks after the release, passed on the release
+build's views (run "Release 1.0").
 
 ## Targets and results
 
@@ -157,8 +159,8 @@ from that command signs the block off.
 | `make model`, `make cases` | Build and check the C model, regenerate `tests/cases/` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | One flow stage each, from `build/flow/` checkpoints |
 | `make views` | The hand-off views (GDS, LEF, netlist, SPEF, one SDC per mode, Liberty at SS, TT and FF for max and for min analysis) in `build/views/` |
-| `make signoff` | The whole flow to GDS and the views, then `signoff run signoff/forsythia_mfm.toml` and the project's own checks (floorplan, scan flush, reset, targets, clock report, views) |
-| `make clock_report`, `make check_views` | Two of the own checks alone, on the final database |
+| `make signoff` | The whole flow to GDS and the views, then `signoff run signoff/forsythia_mfm.toml` and the project's own checks (floorplan, scan flush, reset, targets, clock report, views, clock crossings) |
+| `make clock_report`, `make check_views`, `make crossing_report` | Three of the own checks alone, on the final database or the views |
 | `make build/flow/images/route_demand.png` | The routing-demand map of the global route, and `route_violations.png` for the router's violations by pass |
 | `make bumps` | Regenerate the bump feed points of the drop analysis from the power grid |
 | `make images` | Layout pictures of the floorplan, placement, clock tree and final layout; `make build/flow/images/registers_cts.png` (or `_place`, `_final`) colors the registers by unit |
