@@ -566,9 +566,20 @@ in a hierarchy that budget is shared between the levels because their drops
 add. The block's share is the drop that it measures on its own with the feed
 above, so your package, bumps and top-level grid may drop at most the
 remainder at the block's M9 pins. Note that sign-off computes the drop at
-the mean power of the whole workload run (28.2 µs), which includes its start
-and its idle window. Under full load the standard cells draw 62.904 mW
-against the 53.89 mW mean, and the drop at full load was not computed.
+the mean power of the whole workload run (28,242 ns), which includes its
+start and its idle window. Under full load the standard cells draw
+62.904 mW against the 53.89 mW mean, and the drop at full load was not
+computed. It is bounded by reasoning, not by an analysis: the static drop is
+a linear resistive solve, so each node's drop grows with no instance's
+current faster than that current does, and no instance can draw more in the
+17,908 ns load window than 28,242 / 17,908 = 1.577 times its mean over the
+run, since its power elsewhere in the run is not negative. The drop under
+full load is therefore at most 1.577 times sign-off's: 1.85% (12.94 mV) on
+``VSS`` and 1.50% (10.53 mV) on ``VDD``, which leaves the top at least
+1.15% of the 3% budget on the worst rail. Scaled instead by the total power,
+92.07 mW under full load (the SRAMs with sign-off's 1.5 mW each added)
+against 83.06 mW, the estimate is 1.30% on ``VSS``, if the load window
+spreads its current over the die as the whole run does.
 
 SRAMs
 -----

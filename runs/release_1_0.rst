@@ -194,7 +194,7 @@ Other figures of the release run: clock slew 55.0 ps at TT
 ``s_axil_aclk`` 6.1 ps against 83.3 ps; no slew, capacitance or fanout
 violation; static drop 0.95% (6.68 mV) on VDD and 1.17% (8.21 mV) on
 VSS; power 83.06 mW on the workload at TT; 96,983 cells without buffers
-and ties; 7.0316e5 µm of wire; 0 router violations, shorts or opens; DRC
+and ties; 703,162 µm of wire; 0 router violations, shorts or opens; DRC
 on the deck's default 85 of 425 windows and LVS clean; the die 244.08 x
 164.16 µm (40,068 µm²); 6.00 cycles a pixel; 15 of 15 bench items.
 
