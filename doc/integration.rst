@@ -41,12 +41,19 @@ in your tool. The arcs start at the block's pins and leave out the driving
 cell of each input (```BUFx4_ASAP7_75t_R```, as in the SDC), because your top
 adds that cell's delay into the pin, and they are exact only for that
 driver. The views check compares the models with the flat netlist port by
-port, but not their clock-tree-path arcs.
+port, and, after the release, their clock-tree-path arcs with the flat
+clock insertion at each corner.
 
 The release sign-off found all nine committed views equal to the ones that
 its build wrote (``rebuilt``), and the views check passed on them (99
 checks), with every model within 1.4 ps of flat timing port by port (runs
-"Split clock leaves, signed off" and "Release 1.0").
+"Split clock leaves, signed off" and "Release 1.0"). The check's later
+version (105 checks) passed on the build of run "Split clock leaves,
+signed off", whose databases the release build equals byte for byte: the
+clock-tree-path arcs agreed with flat timing within 0.1 ps at each
+corner, a rising ``clk`` insertion of 347.8 to 467.7 ps at SS, 265.5 to
+353.2 ps at TT and 220.7 to 289.6 ps at FF without derates (run "Release
+1.0", section "Views check, after the release").
 
 The ports and registers are specified in the document *Forsythia-MFM
 interface*, and the function in *Forsythia-MFM specification*.
@@ -727,14 +734,14 @@ These items are open after run "Release 1.0", as in the README.
 
 - Clock tree. Over all ``clk`` sinks, skew 115.6 ps and insertion 491.0 ps
   at SS with sign-off's parasitics (83.6 and 370.8 ps at TT, 65.8 and
-  304.0 ps at FF), against aims of 40 ps and 350 ps, so the project's own
-  clock report fails on both (run "Release 1.0"). The
-  skew is set by the 863 registers that useful skew delays to close setup
-  in ``solver_green``. Without them it was 47.9 ps and 424.0 ps on the
+  304.0 ps at FF), against aims of 40 ps and 350 ps, so the clock report
+  fails on both (runs "Split clock leaves, signed off" and "Release 1.0"). The skew is set by
+  the 863 registers that useful skew delays to close setup in
+  ``solver_green``; without them it was 47.9 ps and 424.0 ps on the
   useful-skew layout. The balanced tree without useful skew reached
   49.2 ps and 454.1 ps but missed setup by 32.5 ps after routing (runs
-  "Balanced clock tree" and "Reworked flow, routed"). ``s_axil_aclk``
-  reaches 11.7 ps and 433.7 ps. These stay on the pending list.
+  "Balanced clock tree" and "Reworked flow, routed"). ``s_axil_aclk``:
+  11.7 ps and 433.7 ps. These stay on the pending list.
 - Setup margin. Setup at SS is met by 0.015 ps on
   ``solver_green.cofactor[101]``, a carry chain that sizing and buffering no
   longer improve at global routing. Any change ahead of routing can move it
@@ -749,18 +756,32 @@ These items are open after run "Release 1.0", as in the README.
 - Timing ECO. On this layout the ``eco`` stage found nothing to repair and
   routed nothing. When it has to route, the router's first pass walks the
   whole die (about an hour at 12 threads) and reads about 1,620 spacing
-  violations on M1 and M2 between nets that the stage did not touch, so an
-  ECO that touches a wire costs more than routing the block again (run
-  "ECO on the routed layout"). The cause of those read-back violations is
-  not known.
-- Detailed routing time. Detailed routing took 3 h 02 min at 12 threads and
-  39.9 GB (pass 0 left 23,830 violations), against an aim of 90 minutes (run
-  "Split clock leaves at global route").
+  violations on M1 and M2 between nets that the stage did not touch, and
+  an ECO that touches a wire therefore costs more than routing the block
+  again (run "ECO on the routed layout"). The cause of those read-back
+  violations is not known.
+- Detailed routing time. 3 h 08 min at 12 threads and 40.3 GB (pass 0 left
+  23,830 violations), against an aim of 90 minutes (run "Release 1.0").
 - Hand-off views. The timing models come as a pair for each corner, one
   for max and one for min analysis, and are exact only for the SDC's input
-  driver (``BUFx4_ASAP7_75t_R``). Their clock-tree-path arcs are not
-  compared with flat timing.
+  driver (``BUFx4_ASAP7_75t_R``). The views check passed (99 checks), and
+  sign-off's ``rebuilt`` found the committed views equal to the build (run
+  "Release 1.0"). After the release the views check also compares each
+  model's clock-tree-path arcs with the flat netlist's clock insertion at
+  its corner (105 checks). That version passed once, on the build of run
+  "Split clock leaves, signed off", whose databases the release build
+  equals byte for byte: every arc agreed with flat timing within 0.1 ps.
+  It has not yet run inside a whole ``make signoff``, and its log was not
+  kept (run "Release 1.0", section "Views check, after the release").
+- Hold tables after repair. The global-route and ``eco`` stages lower the
+  scan inputs' minimum input delay for their hold repair (by 20 ps and
+  10 ps) and set it back to 0 with a second ``set_input_delay -add_delay``,
+  which does not replace the first: the stages' own hold figures after
+  the repair stay low by that much on the scan inputs (6.0 ps at SS in
+  the ``eco`` stage's table against 20.9 ps before it, with nothing
+  changed). The error is on the safe side and leaves sign-off untouched;
+  the scripts are not changed in release 1.0 (run "Release 1.0").
 - A build of the whole flow from an empty folder takes about six hours,
-  half of it in detailed routing (run "Release 1.0").
-- CI takes about an hour, most of it in timing-driven placement of 110,000
+  half of it in detailed routing, and ``make signoff`` another 1 h 40 min.
+- CI takes about 50 minutes (2,980 s at the last landing), most of it in timing-driven placement of 110,000
   instances, against the 20 minutes aimed at.

@@ -281,6 +281,37 @@ should::
 
     crossing_report: FAIL, setup from clk to s_axil_aclk (all) at FF: -194.7 ps; setup from clk to s_axil_aclk (internal) at SS: -66.5 ps; setup from clk to s_axil_aclk (all) at SS: -255.9 ps; setup from clk to s_axil_aclk (all) at TT: -214.3 ps (141 s)
 
+Views check, after the release
+------------------------------
+
+After the release the views check (``scripts/check_views.sh``, ``make
+check_views``) was given one more comparison for each corner: the flat
+session writes, for each clock, the earliest and latest arrival over its
+registers and SRAM clock pins from the edge at the port, and the model
+session the arrival at the model's clock pin; with derates unset in both,
+the arrival at the pin plus the model's ``min_clock_tree_path`` and
+``max_clock_tree_path`` values, for both edges, must equal the flat
+figures within the check's 10 ps. That makes 105 checks in place of 99.
+
+It ran once, on the build of run "Split clock leaves, signed off", whose
+databases this release build equals byte for byte and whose committed
+views equal this build's. All 105 checks passed, and every clock-tree-path
+value of the max and the min library agreed with flat timing within
+0.1 ps. The flat rising insertion, from the earliest to the latest sink::
+
+    corner  clk (ps)         s_axil_aclk (ps)
+    SS      347.8 to 467.7   390.4 to 413.1
+    TT      265.5 to 353.2   291.5 to 308.7
+    FF      220.7 to 289.6   233.2 to 247.8
+
+These are nominal delays, so they sit below the clock report's figures,
+which carry the 5% late derate. The FF library read against the SS flat
+timing, as a bad input, failed as it should, by -215.6 ps. The same
+comparison shows that each library holds the clock delays of its own
+corner, which a session with several corners loaded would not give.
+The log of that run was not kept with the build folder, and the check in
+this form has not yet run inside a whole ``make signoff``.
+
 The layout is that of run "Split clock leaves, signed off", whose picture
 is ``split_leaves_final.png`` and register map
 ``registers_split_leaves_final.png``.

@@ -3,6 +3,7 @@
 
 import hashlib
 import json
+import os
 import re
 import sys
 import tomllib
@@ -578,6 +579,69 @@ def compare_ports(flat_path, model_path, tag, tolerance, config_path, *sdc_paths
     progress(f"{tag}: resets, unread or constant ports and {listed(held) or 'no port'} aside")
 
 
+# Compare the models' clock-tree-path arcs with the flat netlist's clock insertion
+# A top sees the block's insertion as the arrival at the model's clock pin plus the model's arc, and the
+# flat netlist as the arrival at the sinks, both without derates. Each clock pin of the model needs a min and
+# a max arc for both edges.
+def read_clock_arrivals(path):
+    arrivals = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 6:
+                raise ValueError(f"{path}: unreadable line {line.strip()!r}")
+            rise_min, rise_max, fall_min, fall_max = map(float, fields[2:])
+            arrivals[fields[0]] = {("min", "rise"): rise_min, ("max", "rise"): rise_max,
+                                   ("min", "fall"): fall_min, ("max", "fall"): fall_max, "sinks": int(fields[1])}
+    return arrivals
+
+
+def compare_clock_tree(lib_path, flat_path, model_path, tag, tolerance):
+    library = liberty_groups(lib_path)
+    arcs = {}
+    for cell in subgroups(library, "cell"):
+        for pin in subgroups(cell, "pin"):
+            if (attribute(pin, "clock") or "").strip() != "true":
+                continue
+            name = pin["arguments"][0]
+            arcs[name] = {}
+            for timing in subgroups(pin, "timing"):
+                kind = (attribute(timing, "timing_type") or "").strip('"')
+                if kind not in ("min_clock_tree_path", "max_clock_tree_path"):
+                    continue
+                for edge in ("rise", "fall"):
+                    tables = subgroups(timing, f"cell_{edge}")
+                    values = [child["arguments"] for table in tables for child in table["children"]
+                              if child.get("complex") == "values"]
+                    if len(values) == 1 and len(values[0]) == 1 and len(values[0][0].split(",")) == 1:
+                        arcs[name][(kind[:3], edge)] = float(values[0][0].strip('"'))
+    flat = read_clock_arrivals(flat_path)
+    model = read_clock_arrivals(model_path)
+    problems = []
+    worst = (0.0, "none")
+    for name in sorted(set(arcs) | set(flat)):
+        if name not in flat or name not in arcs or name not in model:
+            problems.append(f"{name} missing from the {'flat netlist' if name not in flat else 'model'}")
+            continue
+        for key in (("min", "rise"), ("max", "rise"), ("min", "fall"), ("max", "fall")):
+            if key not in arcs[name]:
+                problems.append(f"{name} has no {key[0]}_clock_tree_path {key[1]} value")
+                continue
+            seen = model[name][key] + arcs[name][key]
+            difference = seen - flat[name][key]
+            if abs(difference) > abs(worst[0]):
+                worst = (difference, f"{name} {key[0]} {key[1]}")
+            if abs(difference) > tolerance:
+                problems.append(f"{name} {key[0]} {key[1]} {seen:.1f} ps through the model against "
+                                f"{flat[name][key]:.1f} ps flat")
+    summary = ", ".join(f"{name} {flat[name][('min', 'rise')]:.1f} to {flat[name][('max', 'rise')]:.1f} ps over "
+                        f"{flat[name]['sinks']} sinks" for name in sorted(flat))
+    check(f"lib/{tag}/clock_tree", not problems and bool(flat),
+          f"{os.path.basename(lib_path)}: flat rising insertion {summary or 'none'}; largest difference of the "
+          f"model's pin arrival and arc from flat {worst[0]:+.1f} ps ({worst[1]}), limit {tolerance:g}"
+          + (f"; {len(problems)} differ: {listed(problems, 4)}" if problems else ""))
+
+
 # Drivers without parasitics must have no load
 def check_annotation(log_path, name, unloaded_path):
     with open(log_path) as handle:
@@ -663,6 +727,8 @@ def main(arguments):
             write_wrapper(*arguments[1:3])
         elif action == "ports":
             compare_ports(arguments[1], arguments[2], arguments[3], float(arguments[4]), *arguments[5:])
+        elif action == "clock_tree":
+            compare_clock_tree(arguments[1], arguments[2], arguments[3], arguments[4], float(arguments[5]))
         elif action == "annotation":
             check_annotation(*arguments[1:4])
         elif action == "signoff":

@@ -126,6 +126,19 @@ for tag in SS TT FF; do
   fi
 done
 
+# Compare the models' clock-tree-path arcs with the flat clock insertion
+# The model session holds the max library of the corner, whose clock arrival at the pin both libraries share.
+for tag in SS TT FF; do
+  if [ -s "$work/clock_tree_flat_$tag.txt" ] && [ -s "$work/clock_tree_model_$tag.txt" ]; then
+    reader clock_tree "$views/${top}_$tag.lib" "$work/clock_tree_flat_$tag.txt" "$work/clock_tree_model_$tag.txt" \
+      $tag $model_tolerance
+    reader clock_tree "$views/${top}_${tag}_min.lib" "$work/clock_tree_flat_$tag.txt" "$work/clock_tree_model_$tag.txt" \
+      ${tag}_min $model_tolerance
+  else
+    echo "FAIL lib/$tag/clock_tree: the clock arrivals of $tag are missing" | tee -a "$work/results.txt"
+  fi
+done
+
 # Compare the worst slack with sign-off's
 reader signoff "$signoff_output/report.json" "$work" $slack_tolerance constraints/forsythia_mfm.sdc
 

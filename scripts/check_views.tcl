@@ -121,3 +121,51 @@ foreach port [get_ports *] {
 }
 close $channel
 progress "wrote the port slacks of the $phase timing at $tag"
+
+# Clock insertion, which the models give as their clock-tree-path arcs
+# A top's clock tree sees the insertion of the block as the arrival at the model's clock pin plus the
+# model's arc, and the flat netlist gives it as the arrival at the registers and SRAMs. Both are read here
+# without derates, because the models hold nominal delays. The flat session writes, for each clock, the
+# sinks and, for rise and fall, the earliest and the latest arrival over them from the edge at the port; the
+# model session writes the arrival at the model's clock pin from the same edge.
+proc extreme {pins property which} {
+  set found {}
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value] && abs($value) < 1e20} {
+      if {$found eq "" || ($which eq "min" ? $value < $found : $value > $found)} {
+        set found $value
+      }
+    }
+  }
+  if {$found eq ""} {
+    error "check_views: no $property arrival at any of [llength $pins] pins"
+  }
+  return $found
+}
+unset_timing_derate
+set channel [open $work/clock_tree_${phase}_$tag.txt w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set source [lindex [get_property $clock sources] 0]
+  if {$phase eq "flat"} {
+    set sinks [all_registers -clock $clock -clock_pins]
+    foreach macro [get_cells -quiet * -filter "ref_name == $macro_master"] {
+      set pin [get_pins -of_objects $macro -filter "name == clk"]
+      if {[lsearch -exact [lmap each [get_property $pin clocks] {get_name $each}] $name] >= 0} {
+        lappend sinks $pin
+      }
+    }
+  } else {
+    set sinks [get_pins block/[get_full_name $source]]
+  }
+  set line [list $name [llength $sinks]]
+  foreach edge {rise fall} {
+    set edge_time [get_property $source arrival_max_$edge]
+    lappend line [expr {[extreme $sinks arrival_min_$edge min] - $edge_time}] \
+      [expr {[extreme $sinks arrival_max_$edge max] - $edge_time}]
+  }
+  puts $channel $line
+}
+close $channel
+progress "wrote the clock arrivals of the $phase timing at $tag"

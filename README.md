@@ -128,10 +128,15 @@ failing test that calls for it.
   23,830 violations), against an aim of 90 minutes (run "Release 1.0").
 - Hand-off views. The timing models come as a pair for each corner, one
   for max and one for min analysis, and are exact only for the SDC's input
-  driver (`BUFx4_ASAP7_75t_R`). Their clock-tree-path arcs are not
-  compared with flat timing. The views check passed (99 checks), and
+  driver (`BUFx4_ASAP7_75t_R`). The views check passed (99 checks), and
   sign-off's `rebuilt` found the committed views equal to the build (run
-  "Release 1.0").
+  "Release 1.0"). After the release the views check also compares each
+  model's clock-tree-path arcs with the flat netlist's clock insertion at
+  its corner (105 checks). That version passed once, on the build of run
+  "Split clock leaves, signed off", whose databases the release build
+  equals byte for byte: every arc agreed with flat timing within 0.1 ps.
+  It has not yet run inside a whole `make signoff`, and its log was not
+  kept (run "Release 1.0", section "Views check, after the release").
 - Hold tables after repair. The global-route and `eco` stages lower the
   scan inputs' minimum input delay for their hold repair (by 20 ps and
   10 ps) and set it back to 0 with a second `set_input_delay -add_delay`,
