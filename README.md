@@ -147,8 +147,10 @@ failing test that calls for it.
   the scripts are not changed in release 1.0 (run "Release 1.0").
 - A build of the whole flow from an empty folder takes about six hours,
   half of it in detailed routing, and `make signoff` another 1 h 40 min.
-- CI takes about 50 minutes (2,980 s at the last landing), most of it in timing-driven placement of 110,000
-  instances, against the 20 minutes aimed at.
+- CI takes 28 to 50 minutes (1,681 s for `.ci/run` on a clean clone of
+  commit `eaf45b2`, 2,980 s on an earlier machine), most of it in
+  timing-driven placement of 110,000 instances, against the 20 minutes
+  aimed at.
 
 ## Using the repository
 
