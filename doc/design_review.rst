@@ -229,9 +229,13 @@ was not changed for any of them.
        drawn from global routing. Not yet fixed: the reworked flow left
        23,584 violations after pass 0 and took 4 h 06 min at 8 threads;
        with useful skew it left 24,047 and took 2 h 40 min at 12 threads,
-       against the 90 minutes aimed at.
-     - runs "Routing demand and time", "Reworked flow, routed" and
-       "Useful skew, routed"
+       against the 90 minutes aimed at. The release layout left 23,830
+       and took 3 h 08 min at 12 threads; the same route took 1 h 02 min
+       on a machine about twice as fast, with the same violations after
+       each pass.
+     - runs "Routing demand and time", "Reworked flow, routed",
+       "Useful skew, routed", "Release 1.0" and "Rebuild after the
+       release"
    * - P8
      - Repair at global routing was turned off after one pass ran past 20
        minutes.

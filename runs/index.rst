@@ -282,3 +282,13 @@ Area is the die.
      - 0
      - 244.08 x 164.16
      - `Release 1.0 <release_1_0.rst>`_
+   * - Rebuild after the release
+     - frozen RTL, 102,479 cells
+     - sign-off (SIGNOFF PASS), ``make signoff`` from an empty folder
+     - 0.0
+     - 0.00
+     - 3.8
+     - 0
+     - 0
+     - 244.08 x 164.16
+     - `Rebuild after the release <rebuild_after_release.rst>`_

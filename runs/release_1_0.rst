@@ -309,8 +309,9 @@ which carry the 5% late derate. The FF library read against the SS flat
 timing, as a bad input, failed as it should, by -215.6 ps. The same
 comparison shows that each library holds the clock delays of its own
 corner, which a session with several corners loaded would not give.
-The log of that run was not kept with the build folder, and the check in
-this form has not yet run inside a whole ``make signoff``.
+The log of that run was not kept with the build folder. The check in
+this form later passed inside a whole ``make signoff`` from an empty
+folder (run "Rebuild after the release").
 
 The layout is that of run "Split clock leaves, signed off", whose picture
 is ``split_leaves_final.png`` and register map

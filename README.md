@@ -21,7 +21,10 @@ clock report misses its skew and insertion aims (see Open items). The
 others passed: floorplan, scan flush, reset, targets (SLVT share,
 utilization, idle to full-load power) and views. The clock-crossing
 report, added to the own checks after the release, passed on the release
-build's views (run "Release 1.0").
+build's views (run "Release 1.0"). A later `make signoff` from an empty
+folder at commit `35a4fbe` gave the same sign-off figures, SIGNOFF PASS,
+and the same netlist and committed views, and every own check passed but
+the clock report again (run "Rebuild after the release").
 
 ## Targets and results
 
@@ -126,6 +129,9 @@ failing test that calls for it.
   violations is not known.
 - Detailed routing time. 3 h 08 min at 12 threads and 40.3 GB (pass 0 left
   23,830 violations), against an aim of 90 minutes (run "Release 1.0").
+  The same route took 1 h 02 min on a machine about twice as fast (run
+  "Rebuild after the release"), which meets the aim by the machine's
+  speed alone; the first pass's violations are unchanged.
 - Hand-off views. The timing models come as a pair for each corner, one
   for max and one for min analysis, and are exact only for the SDC's input
   driver (`BUFx4_ASAP7_75t_R`). The views check passed (99 checks), and
@@ -134,9 +140,11 @@ failing test that calls for it.
   model's clock-tree-path arcs with the flat netlist's clock insertion at
   its corner (105 checks). That version passed once, on the build of run
   "Split clock leaves, signed off", whose databases the release build
-  equals byte for byte: every arc agreed with flat timing within 0.1 ps.
-  It has not yet run inside a whole `make signoff`, and its log was not
-  kept (run "Release 1.0", section "Views check, after the release").
+  equals byte for byte: every arc agreed with flat timing within 0.1 ps
+  (run "Release 1.0", section "Views check, after the release"). It then
+  passed inside a whole `make signoff` from an empty folder at commit
+  `35a4fbe`, with every arc within 0.0 ps of flat timing at its corner
+  (run "Rebuild after the release").
 - Hold tables after repair. The global-route and `eco` stages lower the
   scan inputs' minimum input delay for their hold repair (by 20 ps and
   10 ps) and set it back to 0 with a second `set_input_delay -add_delay`,
@@ -146,9 +154,13 @@ failing test that calls for it.
   changed). The error is on the safe side and leaves sign-off untouched;
   the scripts are not changed in release 1.0 (run "Release 1.0").
 - A build of the whole flow from an empty folder takes about six hours,
-  half of it in detailed routing, and `make signoff` another 1 h 40 min.
-- CI takes 28 to 50 minutes (1,681 s for `.ci/run` on a clean clone of
-  commit `eaf45b2`, 2,980 s on an earlier machine), most of it in
+  half of it in detailed routing, and `make signoff` another 1 h 40 min
+  (run "Release 1.0"); on a machine about twice as fast, `make signoff`
+  from an empty folder took 3 h 08 min in all (run "Rebuild after the
+  release").
+- CI takes 26 to 50 minutes (1,564 s for the CI run of commit
+  `35a4fbe`, 1,681 s for `.ci/run` on a clean clone of `eaf45b2`, 2,980 s
+  on an earlier machine), most of it in
   timing-driven placement of 110,000 instances, against the 20 minutes
   aimed at.
 
