@@ -185,19 +185,76 @@ if {$phase eq "route"} {
   puts "eco: read $repaired_db, $touched_count nets to route, peak [peak_memory]"
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
+  # Lift the clock tree's non-default rules off the routed nets
+  # With no net changed, the router's first pass on the routed database read 1,615 spacing violations on
+  # M1 and M2, each on one of the 604 tree nets that carry a double-spacing rule, mostly against a rail
+  # where the net meets its pin at the default spacing. A net that keeps its wire is not routed again,
+  # so it leaves its rule for this session and takes it back before the database is written.
+  set kept_wires [dict create]
+  set lifted_rules [dict create]
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    dict set kept_wires [$net getName] 1
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set lifted_rules [$net getName] [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "eco: [dict size $kept_wires] nets keep their wires, [dict size $lifted_rules] of them without their\
+    non-default rule while routing"
+
   # Take up the wires of the named nets
   # An incremental detailed route keeps every existing wire as it is, so a net must lose its wire to
-  # be routed anew.
+  # be routed anew, and then takes back its rule.
   proc take_up {names} {
+    global kept_wires lifted_rules
     set taken 0
     foreach name $names {
       set net [[ord::get_db_block] findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        dict unset kept_wires $name
+        if {[dict exists $lifted_rules $name]} {
+          $net setNonDefaultRule [dict get $lifted_rules $name]
+          dict unset lifted_rules $name
+        }
         incr taken
       }
     }
     return $taken
+  }
+
+  # Count the first pass's violations that lie only between kept wires
+  # The report escapes brackets in names, and a source may also be a cell or a blockage.
+  proc count_kept_violations {report} {
+    global kept_wires
+    if {![file exists $report]} {
+      error "eco: the router wrote no report for its first pass ($report)"
+    }
+    set channel [open $report]
+    set total 0
+    set kept 0
+    while {[gets $channel line] >= 0} {
+      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        continue
+      }
+      incr total
+      set all_kept 1
+      foreach source $sources {
+        if {![regexp {^net:(.+)$} $source -> name]} {
+          continue
+        }
+        set name [string map {\\ {}} $name]
+        if {$name ni {VDD VSS} && ![dict exists $kept_wires $name]} {
+          set all_kept 0
+        }
+      }
+      incr kept $all_kept
+    }
+    close $channel
+    return [list $total $kept]
   }
 
   if {$touched_count == 0} {
@@ -243,6 +300,9 @@ if {$phase eq "route"} {
     set violations [detailed_route_num_drvs]
     puts "eco: routed in [expr {[clock seconds] - $start}] s on attempt $attempt, $violations violations,\
       peak [peak_memory]"
+    lassign [count_kept_violations $reports/7_eco_drc.rpt-0.rpt] first_pass kept_only
+    puts "eco: $first_pass violations after the first pass, $kept_only of them only between kept wires\
+      and the supplies or cells"
     if {$violations > 0} {
       error "eco: $violations routing violations remain, see $reports/7_eco_drc.rpt"
     }
@@ -257,6 +317,11 @@ if {$phase eq "route"} {
   }
   if {[llength $open] > 0} {
     error "eco: [llength $open] nets without wires after routing, such as [lindex $open 0]"
+  }
+
+  # Put the non-default rules back
+  dict for {name rule} $lifted_rules {
+    [$block findNet $name] setNonDefaultRule $rule
   }
 
   # Fill the rows
@@ -307,15 +372,45 @@ proc footprint {master} {
   return $base
 }
 
-# Swap thresholds on the failing setup paths first
-# The kit's three threshold flavors of a cell differ only in their implant layer, so a swap keeps every
-# wire, and registers may take one too. The swaps run ahead of the incremental global route, which
-# would take up the wires of every net on a changed cell.
+# Swap thresholds on the paths under the setup margin
+# The kit's three threshold flavors of a cell differ only in their implant layers, so a swap keeps every
+# wire. Each cell on the worst path to an endpoint under the margin takes its SLVT flavor, registers
+# included, round by round. The swaps are made in the database, because repair_timing's own swaps stopped
+# this session in the global router's net callback (segmentation fault in GlobalRouter::addDirtyNet), and
+# inside the incremental round they took up the wires of every net on a swapped cell. The margins are the
+# hand-off's 10 ps at every corner, and 2 ps more for the nets that this session estimates from the
+# global router.
+set setup_margin 12
+set hold_margin 12
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_last_gasp
+set threshold_swaps 0
+for {set round 1} {$round <= 10} {incr round} {
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+      -group_path_count 10000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} fast_name]} {
+        dict set candidates [$inst getName] $fast_name
+      }
+    }
+  }
+  if {[dict size $candidates] == 0} {
+    break
+  }
+  dict for {name fast_name} $candidates {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $fast_name]
+    incr threshold_swaps
+  }
+  puts "eco: swap round $round, [dict size $candidates] cells to SLVT, worst setup [format %.1f [sta::worst_slack -max]] ps"
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
+puts "eco: $threshold_swaps threshold swaps, [llength [open_nets]] nets without wires after them"
 
 # Match the global router's settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -325,17 +420,17 @@ foreach {layer adjustment} {M2 0.55 M3 0.45} {
 }
 set_placement_padding -global -right $cell_padding
 
-# Repair slew, capacitance and fanout
+# Start the incremental round
 # Unchanged nets keep their extracted parasitics, and each changed net is estimated from the global
 # router. Its routes carry no timing weight, because the slack updates for critical nets take most of
 # its time on this block.
 set start [clock seconds]
 # The incremental round starts from the guides stored in the database, so that every net that keeps its
-# wire keeps the guide it was routed in. A fresh global route gave new guides to every net, and the
-# detailed router's first pass then left 1,636 spacing violations on untouched nets, which its
-# incremental passes may not rip up (first run of this stage on the useful-skew layout).
+# wire keeps the guide it was routed in.
 global_route -start_incremental -critical_nets_percentage 0
 est::set_parasitics_src detailed_routing
+
+# Repair slew, capacitance and fanout
 # repair_design stops with RSZ-0074 on this block's routed database even after a fresh global route
 # (net5602, a four-pin net inside one routing tile), and without the incremental round it crashes. It
 # runs only where the routed database has a slew, capacitance or fanout violation at some corner, so
@@ -419,11 +514,12 @@ dict for {net_name pin_names} $split_groups {
 puts "eco: $split_count clock leaves split"
 
 # Repair setup with the test pins at 0 where swaps were not enough
-# This session's extraction and timing equal sign-off's on paths between registers (setup -0.9 ps on the
-# same endpoint in both, on the routed useful-skew layout), so the repair takes no margin. Registers and
-# clock gates are held, because a resized one would lose the wire of its clock net and
-# the router would lay that branch of the balanced tree out afresh. Buffering is left out, because it
-# stopped with RSZ-0074 on the first routed database, and buffer removal would undo hold buffers.
+# Registers and clock gates are held, because a resized one would lose the wire of its clock net and the
+# router would lay that branch of the balanced tree out afresh. Buffering is left out, because it stopped
+# with RSZ-0074 on the first routed database, and buffer removal would undo hold buffers. Pin swaps are
+# left out too. On the routed database of release 1.0, five of them took the worst setup path from 0.0 to
+# 12.0 ps with the changed nets estimated, and to -4.4 ps once routed, because two of them had moved the
+# late input of an OA211 onto its slower pin.
 set held {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
@@ -432,8 +528,9 @@ foreach inst [$block getInsts] {
   }
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 foreach inst $held {
@@ -441,20 +538,15 @@ foreach inst $held {
 }
 
 # Repair hold with scan_en free
-# The scan inputs are timed against a reference register that this session, with all three corners
-# loaded, picks apart from sign-off's pick at each corner. Their hold paths read up to 5.1 ps better here
-# than at sign-off (scan_in[15] at SS, 3.7 ps at TT, 0.1 ps at FF), so their repair takes 10 ps more.
-# With 15 ps, the routed layout with split leaves got a hold buffer at FF where it had 14.1 ps.
-set core_clock [at_mean_arrival clk]
-set axil_clock [at_mean_arrival s_axil_aclk]
-set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min -10 -add_delay $scan_inputs
-set_input_delay {*}$axil_clock -min -10 -add_delay $scan_inputs
-report_checks -from [get_ports {scan_in[15]}] -path_delay min -format end
-repair_timing -hold -hold_margin 2
-set_input_delay {*}$core_clock -min 0 -add_delay $scan_inputs
-set_input_delay {*}$axil_clock -min 0 -add_delay $scan_inputs
-report_checks -from [get_ports {scan_in[15]}] -path_delay min -format end
+# Hold buffers may not take setup below its margin. The scan inputs are repaired against their constraint
+# as written. This session's three corners pick another reference register for their input delays than
+# sign-off does, so their hold reads up to 5.1 ps better here (scan_in[15] at SS), but lowering the delay
+# for the repair cannot be undone in the session. The sign-off constraints' helper refuses to unset or
+# replace an input delay with a reference pin, and a second set_input_delay -add_delay keeps the lower
+# minimum, so the table after the repair read the scan inputs 10 ps low. On the routed database of
+# release 1.0 they have 13.5 ps or more at sign-off, so they need no repair against the 10 ps margin.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+report_checks -from [get_ports {scan_in[*]}] -path_delay min -format end
 puts "eco: repaired in [expr {[clock seconds] - $start}] s, peak [peak_memory]"
 report_corners $reports/7_eco_repaired.txt "after the repair, with the changed nets estimated"
 
@@ -552,12 +644,23 @@ puts "eco: $counts(added) cells added, $counts(swapped) threshold swaps, $counts
 # Route the touched nets globally
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 
+# Count the nets left without wires
+# The global router also takes up the wires of every net on a cell that changed inside the incremental
+# round, threshold swaps included.
+set unrouted 0
+foreach name [open_nets] {
+  if {$name ni $open_before} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets to route in detail"
+
 # Hand the database to the route phase
 # The guides of the global route are kept in the database.
 write_db $repaired_db
 set channel [open $state_file w]
 puts $channel "# Generated by flow/eco.tcl in its repair phase for its route phase"
 puts $channel [list set open_before $open_before]
-puts $channel [list set touched_count [dict size $touched]]
+puts $channel [list set touched_count $unrouted]
 close $channel
 puts "eco: wrote $repaired_db, peak [peak_memory]"

@@ -14,6 +14,12 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/8_final.odb"
 gds = "build/flow/final.gds"
 
+# Timing ECO on the routed database of release 1.0
+[frozen]
+start = "build/flow/7_route.odb"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "Release 1.1 changes only cell sizes and thresholds and adds hold buffers on the routed database of release 1.0, whose stages make rebuilds unchanged."
+
 [[mode]]
 name = "func"
 sdc = ["constraints/forsythia_mfm.sdc"]
