@@ -284,10 +284,70 @@ was not changed for any of them.
        the ``eco`` stage's table gives 6.0 ps at SS after a repair that
        changed nothing, against 20.9 ps before it.
      - minor
-     - Not fixed in release 1.0. The error is on the safe side (any later
-       repair in the same session works against the lowered delay), and
-       sign-off and the ``eco`` stage's report session read the
-       constraints anew. Replacing the delay, rather than adding to it,
-       changes the global-route stage's key and so needs a new build.
+     - Not fixed in release 1.0. In release 1.1 the ``eco`` stage no longer
+       lowers the delay, because it cannot be put back in the session. The
+       sign-off constraints' helper refuses to unset or replace an input
+       delay that has a reference pin (OpenSTA crashes some time after one
+       is deleted), and ``-add_delay`` keeps the lower minimum. The scan
+       inputs have 13.5 ps or more at sign-off on the routed 1.0 database,
+       above the 10 ps handed over, so the stage repairs them against the
+       constraint as written. The global-route stage keeps its script,
+       because a change there changes its key and rebuilds the layout, so
+       its table after repair still reads the scan inputs 20 ps low.
      - ``eco`` stage log of run "Release 1.0" (``scan_in[15]`` at 4.13 ps
-       before and after the reset of the delay)
+       before and after the reset of the delay). In run "Timing ECO for
+       release 1.1" the stage's table reads 20.9 ps at SS before the
+       repair, after it and after routing (``scan_in[15]``).
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read as the top's integration would read it. The three
+findings below were fixed by a timing ECO on its routed database, which is
+release 1.1. The function did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Hold at FF was met by 3.8 ps (``solver_green.bound[9]`` into a scan
+       input of ``solver_red``), with 20 endpoints under 10 ps at FF in the ``eco`` stage's timing. A
+       block timed flat inside its top reads hold some picoseconds worse
+       than alone, so the top had to check the block's hold flat at FF.
+     - serious
+     - The ``eco`` stage repairs hold against 12 ps at SS, TT and FF with
+       ``scan_en`` free, so that shift paths and scan inputs are covered,
+       and no hold buffer may take setup under 12 ps. It added 73 buffers.
+     - sign-off of run "Release 1.1" (hold +16.3, +14.1 and +11.2 ps at SS, TT and FF, in both modes)
+   * - E2
+     - Setup at SS in ``func`` was met by 0.015 ps
+       (``solver_green.cofactor[101]``), so no later change could be made
+       without closing timing again.
+     - moderate
+     - The ``eco`` stage gives each cell on the worst path to an endpoint
+       under 12 ps its SLVT flavor, in the database, which keeps every
+       wire (22 cells, the two capture registers among them). Sizing
+       follows only where swaps are not enough, without pin swaps, which
+       read 12 ps better estimated and 4.4 ps worse once routed.
+     - sign-off of run "Release 1.1" (setup +13.4 ps at SS in ``func``)
+   * - E3
+     - With no net changed, the detailed router's first pass on the
+       routed 1.0 database read 1,615 spacing violations on M1 and M2, in
+       22 minutes at 12 threads, which its incremental passes could not
+       clear. Each lay on a clock-tree net with the tree builder's
+       double-spacing rule, mostly against a rail where the net meets its
+       pin at the default spacing.
+     - serious
+     - The ``eco`` stage's route session lifts that rule off every net
+       that keeps its wire and puts it back before writing the database.
+       It counts the first pass's violations that lie only between kept
+       wires.
+     - ``eco`` stage log of run "Timing ECO for release 1.1" (128 after
+       the first pass, none only between kept wires, 0 after the fourth,
+       14 min 53 s)

@@ -18,7 +18,10 @@ gds = "build/flow/final.gds"
 [frozen]
 start = "build/flow/7_route.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "Release 1.1 changes only cell sizes and thresholds and adds hold buffers on the routed database of release 1.0, whose stages make rebuilds unchanged."
+except = ["clock_balance_2813378", "clock_balance_2913379", "clock_balance_31813668", "clock_balance_32013670",
+          "lane_unit[5].product_stage.term_gate.latch_gate", "solver_green.multiply[0].stage.row_gate.latch_gate",
+          "solver_green.multiply[1].stage.row_gate.latch_gate"]
+reason = "Release 1.1 adds hold buffers and swaps thresholds on the routed database of release 1.0, whose stages make rebuilds unchanged. The SLVT swaps on the worst setup paths took in four clock-balancing buffers and three clock gates on those paths' clock branches, each kept in its place with its wires."
 
 [[mode]]
 name = "func"
