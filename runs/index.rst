@@ -292,3 +292,33 @@ Area is the die.
      - 0
      - 244.08 x 164.16
      - `Rebuild after the release <rebuild_after_release.rst>`_
+   * - ECO read-back trial
+     - release 1.0 routed database, no change
+     - detailed route, first pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,615
+     - 244.08 x 164.16
+     - `Timing ECO for release 1.1 <eco_release_1_1.rst>`_
+   * - Timing ECO for release 1.1
+     - frozen RTL, 73 hold buffers and 22 SLVT swaps added by the ECO
+     - sign-off (SIGNOFF PASS, ``--record``)
+     - +13.4
+     - 0.00
+     - +11.2
+     - 0
+     - 0
+     - 244.08 x 164.16
+     - `Timing ECO for release 1.1 <eco_release_1_1.rst>`_
+   * - Release 1.1
+     - frozen RTL, as run "Timing ECO for release 1.1"
+     - sign-off (SIGNOFF PASS, ``--release``)
+     - +13.4
+     - 0.00
+     - +11.2
+     - 0
+     - 0
+     - 244.08 x 164.16
+     - `Release 1.1 <release_1_1.rst>`_

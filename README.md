@@ -8,52 +8,75 @@ spatial weights, and sends 16-bit RGB on a 48-bit AXI4-Stream at one pixel
 every six cycles. It is hardened flat as `forsythia_mfm` in ASAP7 at 1.2 GHz,
 with six 256x64 SRAMs, and configured over AXI4-Lite.
 
-![Routed block of release 1.0 (the layout of run "Split clock leaves, signed off", byte for byte)](runs/split_leaves_final.png)
+![Routed block of release 1.0; release 1.1 adds 73 hold buffers and swaps 22 cells to SLVT, which this picture does not show](runs/split_leaves_final.png)
 
-Status: release 1.0 is commit `205efa3`, signed off. A fresh clone built
-from an empty folder with `make` (run "Release 1.0"), then `make signoff`
-and `signoff run signoff/forsythia_mfm.toml --release` on that build, both
-ended SIGNOFF PASS: 30 checks passed, none open, and frozen, antenna,
-levels and faults not applicable. The build gave the databases of run
-"Split clock leaves, signed off" byte for byte, from synthesis to the
-final layout. One of the project's own checks is open on that build: the
-clock report misses its skew and insertion aims (see Open items). The
-others passed: floorplan, scan flush, reset, targets (SLVT share,
-utilization, idle to full-load power) and views. The clock-crossing
-report, added to the own checks after the release, passed on the release
-build's views (run "Release 1.0"). A later `make signoff` from an empty
-folder at commit `35a4fbe` gave the same sign-off figures, SIGNOFF PASS,
-and the same netlist and committed views, and every own check passed but
-the clock report again (run "Rebuild after the release").
+Status: release 1.1 is commit `7ae6c62`, signed off. It is a timing ECO on
+the routed database of release 1.0 (commit `205efa3`), and the function is
+unchanged. A fresh clone was built from an empty folder with `make`, then
+`make signoff` and `signoff run signoff/forsythia_mfm.toml --release` ran
+on that build (run "Release 1.1"). Both ended SIGNOFF PASS: 31
+checks passed and none open, with frozen now judged against the routed
+1.0 database and antenna, levels and faults not applicable. Synthesis
+through detailed routing gave the databases of release 1.0 byte for byte.
+One of the project's own checks is open on that build: the clock report
+misses its skew and insertion aims (see Open items). The others passed:
+floorplan, scan flush, reset, targets (SLVT share, utilization, idle to
+full-load power), views and clock crossings.
+
+Changes since release 1.0, all in the `eco` stage (run "Timing ECO for
+release 1.1"):
+
+- Hold is repaired against 12 ps at SS, TT and FF, so that at least
+  10 ps is handed over at every endpoint. It took 73 buffers.
+- Setup at SS is repaired against 12 ps by giving 22 cells on the worst
+  paths their SLVT flavor in the database, which keeps every wire.
+- The router's session lifts the clock tree's double-spacing rule off the
+  nets that keep their wires. Read back with it, the routed 1.0 database
+  showed 1,615 spacing violations on M1 and M2 in the router, which
+  sign-off's DRC of the same layout does not find. The ECO's 146 nets
+  now route clean in 15 minutes at 12 threads.
+- The scan inputs' minimum delay is no longer lowered for the repair, so
+  the stage's hold tables read them as sign-off does.
 
 ## Targets and results
 
-Figures name the run they come from, each recorded in `runs/`. Every row
-comes from run "Release 1.0" (commit `205efa3`): the timing figures are
-those of its `signoff run --release` on the routed and extracted layout,
-and the rest come from the same command, from the project's own checks in
-its `make signoff`, or from its build's reports where the row says so. The
-first full pass's figures (commit `07e4259`) are in run "First full pass".
+Figures name the run they come from, each recorded in `runs/`. "Release
+1.1" is the release build of commit `7ae6c62`: the timing figures are those
+of its `signoff run --release` on the routed and extracted layout, and the
+rest come from the same command, from the project's own checks in its
+`make signoff`, or from its build's reports where the row says so. "Timing
+ECO for release 1.1" is the sign-off run of the same layout that wrote the
+record in `runs/signoff.csv`. Release 1.0's figures are in run "Release
+1.0" (commit `205efa3`).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, 833 ps | not negative | +0.015 ps in `func` (`solver_green.cofactor[101]`), +3,272.6 ps in `shift` | Release 1.0 | met |
-| Setup slack at TT and FF in `func` | not negative | +149.0 ps (TT), +209.0 ps (FF) | Release 1.0 | met |
-| Hold slack in both modes | not negative | +16.0 ps (SS), +13.5 ps (TT), both on `scan_in[15]` into `s_axil_rdata[6]`; +3.8 ps (FF), `solver_green.bound[9]` into a scan input of `solver_red`; the same in `func` and `shift` | Release 1.0 | met |
-| Clock slew | 60 ps or less | 55.0 ps at TT (`line_buffer_2.bank[0].first_word[0]`), 0 of 14,121 clock pins over, in both modes | Release 1.0 | met |
-| Slew, capacitance and fanout | the kit's and the specification's limits | no violation (`electrical`, 13 of 13) | Release 1.0 | met |
-| Placed setup slack in `func` (ideal clocks) | -42 ps or better | -15.0 ps (TNS -0.09 ns), from the build's placement report | Release 1.0 | met |
-| Throughput (bench `workload`) | 6.0 cycles a pixel or fewer | 6.00 | Release 1.0 | met |
-| Output bit-exact against the C model | every bench run | 15 of 15 bench items | Release 1.0 | met |
-| Line and branch coverage | 90% each | 99.7% of lines, 98.4% of branches | Release 1.0 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 100% of both draws (30 of 30, 20 of 20) | Release 1.0 | met |
-| Cells | about 50,000 planned, corrected to about 100,000 | 102,479 after synthesis, 116,081 in the final netlist (fill and taps aside), 96,983 without buffers and ties (sign-off `size`) | Release 1.0, own checks | see below |
-| SLVT share of cells | 25% or less | 11.6% (13,413 of 116,081) | Release 1.0, own checks | met |
-| Idle to full-load standard-cell power | 15% or less | 8.3% (5.197 against 62.904 mW, with sign-off's extracted TT parasitics of the routed layout) | Release 1.0, own checks | met |
-| Utilization | 46% at the start | 46.0% at the floorplan, 52.7% after routing | Release 1.0, own checks | as planned |
-| Static IR drop per rail | 3% or less | 1.17% (8.2 mV) on VSS, 0.95% (6.7 mV) on VDD, at 83.1 mW | Release 1.0 | met |
-| DRC and LVS | clean | `drc` 3 of 3 (on the deck's default 85 of 425 windows), `lvs` 7 of 7 | Release 1.0 | met |
-| Routed layout, GDS, full sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, none open, with `--release` (the record and the locked limits compared) | Release 1.0 | met |
+| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, 833 ps | not negative, and 10 ps handed over in `func` | +13.4 ps in `func` (`color_unit[0].moment_unit[0].tree.lane_terms[587]`), +3,272.6 ps on registers in `shift` and +2,375.5 ps on its outputs (`scan_en` to `scan_out[7]`) | Release 1.1 | met |
+| Setup slack at TT and FF in `func` | not negative | +149.8 ps (TT), +209.5 ps (FF) | Release 1.1 | met |
+| Hold slack in both modes | not negative, and 10 ps handed over at every corner | +16.3 ps (SS) and +14.1 ps (TT), both on `scan_in[15]` into the scan input of `s_axil_rdata[6]`; +11.2 ps (FF), `solver_green.rounding_shift[4]` into `solver_green.final_shift[4]`; the same in `func` and `shift` | Release 1.1 | met |
+| Clock slew | 60 ps or less | 55.0 ps at TT (`line_buffer_2.bank[0].first_word[0]`), 0 of 14,121 clock pins over, in both modes | Release 1.1 | met |
+| Slew, capacitance and fanout | the kit's and the specification's limits | no violation (`electrical`, 13 of 13) | Release 1.1 | met |
+| `s_axil_aclk` period and relation to `clk` | 600 MHz, `clk` divided by two outside the block and synchronous to it | 1,666 ps in the constraints, twice the 833 ps of `clk` with rising edges aligned, and sign-off's `sdc` check read 1.666 ns. Sign-off times the two clocks together (`related_clocks`). The division is made outside the block, so nothing in the block measures it; the testbench divides `clk` by two | Release 1.1 | met |
+| Port budgets in `func` | 330 ps on the input stream, 375 ps on the output stream, 830 ps on AXI4-Lite; 417 ps on the scan and test ports in the limits | Constrained as specified from the mean clock arrival at the registers, minimum 0 ps, and sign-off's `sdc` check passed every budget in both modes. Worst port slack inside the block (setup at SS, hold at the worst corner): input stream +137.4 and +20.2 ps, output stream +40.7 ps (`m_axis_tready`, +54.2 ps on the outputs) and +18.4 ps, AXI4-Lite +108.6 and +15.3 ps, scan inputs +53.7 and +14.1 ps. `scan_out` is constant in `func`, and `scan_en` and `test_mode` are held | Release 1.1 | met |
+| Port budgets in `shift` | 1,000 ps on every port in the limits | Worst setup +2,375.5 ps (`scan_en` to `scan_out[7]`, SS), every other interface +3,272.6 ps or more; output hold +94.5 ps at SS and +66.9 ps at TT on `scan_out[14]`, other hold as in `func` | Release 1.1 | met |
+| Scan mode | full scan in 16 chains, shift at 200 MHz, clock gates transparent in shift | 16 chains hold 14,117 of the 14,121 registers (the four reset synchronizer flops are left out), 15 chains on `clk` with 901 or 902 flops and chain 15 on `s_axil_aclk` with 599. `shift` is timed at 5.0 ns and met as above. The scan flush shifted all 16 chains of the final netlist through the 283 clock gates, whose test enables follow `scan_en`, and passed | Release 1.1, own checks | met |
+| SRAM read to accumulator latency | 12 cycles at most, with the phase permutation in one stage | Not measured. The pipeline of the specification sets 12 cycles with no spare stage, and `permute` has one register stage. A unit testbench of the moment datapath (`tests/unit/moments`) asserts one cycle through the permutation and seven cycles from a pixel's last beat to its moments, but no make target or CI job runs it | none | open, not measured |
+| Pin edges and SRAM placement | input stream west, output stream east, AXI4-Lite south; SRAMs on the north and south edges with their pins facing the core | 72 pins on the west edge and 68 on the east edge (M4), 108 on the south edge (M5), none on the north edge. The six SRAMs stand unturned in a north and a south row, flush with the core, mirrored so that every pin face looks toward the vertical center line. The floorplan check passed (58 checks: pin sides, the AXI4-Lite gap, macro rows, edges and pin faces) | Release 1.1, own checks | met |
+| Routing layers | signals on M1 to M7, M8 and M9 for power | 703,217 µm of signal wire on M2 to M7, none on M1, M8 or M9; sign-off's `routing` check found no net above M7, and VDD and VSS run as straps on M8 and M9 | Release 1.1 | met |
+| Placed setup slack in `func` (ideal clocks) | -42 ps or better | -15.0 ps (TNS -0.09 ns), from the build's placement report, which is byte for byte release 1.0's | Release 1.1 | met |
+| Throughput (bench `workload`) | 6.0 cycles a pixel or fewer | 6.00 | Release 1.1 | met |
+| Output bit-exact against the C model | every bench run | 15 of 15 bench items | Release 1.1 | met |
+| Line and branch coverage | 90% each | 99.7% of lines, 98.4% of branches | Release 1.1 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100% of both draws | Release 1.1 | met |
+| Cells | about 50,000 planned, corrected to about 100,000 | 102,479 after synthesis, 116,154 placed in the final layout (fill and taps aside), 96,983 without buffers and ties (sign-off `size`) | Release 1.1 | see below |
+| SLVT share of cells | 25% or less | 11.6% (13,435 of 116,154) | Release 1.1, own checks | met |
+| Idle to full-load standard-cell power | 15% or less | 8.3% (5.201 against 62.921 mW, with sign-off's extracted TT parasitics of the routed layout) | Release 1.1, own checks | met |
+| Utilization | 46% at the start | 46.0% at the floorplan, 52.7% after routing | Release 1.1, own checks | as planned |
+| Static IR drop per rail | 3% or less | 1.17% (8.2 mV) on VSS, 0.95% (6.7 mV) on VDD, at 83.1 mW | Release 1.1 | met |
+| DRC and LVS | clean | `drc` 3 of 3 (on the deck's default 85 of 425 windows), `lvs` 7 of 7, no short and no open of 116,679 nets | Release 1.1 | met |
+| Timing ECO kept to the routed 1.0 layout | logic-only change | sign-off's `frozen` passed against 1.0's routed database: 73 cells added, 22 resized (threshold swaps), none moved or removed, 768 nets rerouted; seven clock cells swapped to SLVT are excepted from its clock-tree item | Release 1.1 | met |
+| ECO detailed routing time | 30 minutes or less (aim) | 14 min 53 s at 12 threads for 146 nets, peak 37.9 GB; 128 violations after the first pass, none only between kept wires, 0 at the end | Timing ECO for release 1.1 | met |
+| Routed layout, GDS, full sign-off | SIGNOFF PASS | SIGNOFF PASS: 31 checks passed, none open, with `--release` (`record` 21 of 21, `lock` 3 of 3, `frozen` 8 of 8) | Release 1.1 | met |
 
 The plan's estimate of 50,000 cells was off by a factor of two at the
 smallest size the function allows (`LANES` = 13, the lower end of its
@@ -99,65 +122,53 @@ failing test that calls for it.
 
 ## Open items
 
-- Clock tree. Over all `clk` sinks, skew 115.6 ps and insertion 491.0 ps
-  at SS with sign-off's parasitics (83.6 and 370.8 ps at TT, 65.8 and
+- Clock tree. Over all `clk` sinks, skew 116.0 ps and insertion 491.1 ps
+  at SS with sign-off's parasitics (84.4 and 370.9 ps at TT, 65.8 and
   304.0 ps at FF), against aims of 40 ps and 350 ps, so the clock report
-  fails on both (runs "Split clock leaves, signed off" and "Release 1.0"). The skew is set by
-  the 863 registers that useful skew delays to close setup in
-  `solver_green`; without them it was 47.9 ps and 424.0 ps on the
-  useful-skew layout. The balanced tree without useful skew reached
-  49.2 ps and 454.1 ps but missed setup by 32.5 ps after routing (runs
-  "Balanced clock tree" and "Reworked flow, routed"). `s_axil_aclk`:
-  11.7 ps and 433.7 ps. These stay on the pending list.
-- Setup margin. Setup at SS is met by 0.015 ps on
-  `solver_green.cofactor[101]`, a carry chain that sizing and buffering no
-  longer improve at global routing. Any change ahead of routing can move it
-  either way.
-- Hold margin. Hold at FF is met by 3.8 ps inside the block
-  (`solver_green.bound[9]` into a scan input of `solver_red`). A block timed
-  flat inside its top can read hold a few picoseconds worse than alone,
-  so the top must check the block's hold flat at FF.
+  fails on both (run "Timing ECO for release 1.1"; 115.6 and 491.0 ps in
+  run "Release 1.0"). The skew is set by the 863 registers that useful
+  skew delays to close setup in `solver_green`; without them it was
+  47.9 ps and 424.0 ps on the useful-skew layout. The balanced tree
+  without useful skew reached 49.2 ps and 454.1 ps but missed setup by
+  32.5 ps after routing (runs "Balanced clock tree" and "Reworked flow,
+  routed"). `s_axil_aclk`: 11.7 ps and 433.8 ps. These stay on the
+  pending list.
 - SRAM views. `fakeram_256x64` has a typical-corner Liberty and no layout,
   so every path at an SRAM pin, the SRAM power and the drop are
   estimates until the real memory's views are put in.
-- Timing ECO. On this layout the `eco` stage found nothing to repair and
-  routed nothing. When it has to route, the router's first pass walks the
-  whole die (about an hour at 12 threads) and reads about 1,620 spacing
-  violations on M1 and M2 between nets that the stage did not touch, and
-  an ECO that touches a wire therefore costs more than routing the block
-  again (run "ECO on the routed layout"). The cause of those read-back
-  violations is not known.
-- Detailed routing time. 3 h 08 min at 12 threads and 40.3 GB (pass 0 left
-  23,830 violations), against an aim of 90 minutes (run "Release 1.0").
-  The same route took 1 h 02 min on a machine about twice as fast (run
-  "Rebuild after the release"), which meets the aim by the machine's
-  speed alone; the first pass's violations are unchanged.
+- Timing ECO side effects. The ECO's new wires may pass a clock net at
+  the default spacing, because the clock tree's double-spacing rule is
+  lifted from the kept nets while the stage routes, and whether any does
+  was not measured. The router wrote the 604 tree nets back marked as
+  tapered to the default rule throughout, with every segment unchanged.
+  Seven clock cells (four clock-balancing buffers and three clock gates)
+  took their SLVT flavor with the paths they clock, which sign-off's
+  `frozen` check lists as exceptions (run "Timing ECO for release 1.1").
+- SRAM read to accumulator latency is set by the pipeline of the
+  specification and not measured by any test that make or CI runs.
+- Detailed routing time. In the release 1.1 build the route of the whole
+  block ran 59 min 43 s at 12 threads, peak 40.4 GB, which meets the
+  90-minute aim on this machine (it was held for a further 4 min 47 s
+  while another route ran, and pass 0 left the same 23,830 violations as
+  in release 1.0). On the slower machine of run "Release 1.0" it took
+  3 h 08 min, so the aim rests on the machine's speed.
 - Hand-off views. The timing models come as a pair for each corner, one
   for max and one for min analysis, and are exact only for the SDC's input
-  driver (`BUFx4_ASAP7_75t_R`). The views check passed (99 checks), and
-  sign-off's `rebuilt` found the committed views equal to the build (run
-  "Release 1.0"). After the release the views check also compares each
-  model's clock-tree-path arcs with the flat netlist's clock insertion at
-  its corner (105 checks). That version passed once, on the build of run
-  "Split clock leaves, signed off", whose databases the release build
-  equals byte for byte: every arc agreed with flat timing within 0.1 ps
-  (run "Release 1.0", section "Views check, after the release"). It then
-  passed inside a whole `make signoff` from an empty folder at commit
-  `35a4fbe`, with every arc within 0.0 ps of flat timing at its corner
-  (run "Rebuild after the release").
-- Hold tables after repair. The global-route and `eco` stages lower the
-  scan inputs' minimum input delay for their hold repair (by 20 ps and
-  10 ps) and set it back to 0 with a second `set_input_delay -add_delay`,
-  which does not replace the first: the stages' own hold figures after
-  the repair stay low by that much on the scan inputs (6.0 ps at SS in
-  the `eco` stage's table against 20.9 ps before it, with nothing
-  changed). The error is on the safe side and leaves sign-off untouched;
-  the scripts are not changed in release 1.0 (run "Release 1.0").
-- A build of the whole flow from an empty folder takes about six hours,
-  half of it in detailed routing, and `make signoff` another 1 h 40 min
-  (run "Release 1.0"); on a machine about twice as fast, `make signoff`
-  from an empty folder took 3 h 08 min in all (run "Rebuild after the
-  release").
+  driver (`BUFx4_ASAP7_75t_R`). The views check passed with 105 checks,
+  the clock-tree-path arcs of each model included, and sign-off's
+  `rebuilt` found the committed views equal to the build (run "Release
+  1.1").
+- Hold tables after repair. The global-route stage lowers the scan
+  inputs' minimum input delay by 20 ps for its hold repair and cannot set
+  it back, so its table after repair reads the scan inputs 20 ps low. Its
+  script is unchanged, because a change there changes its key and
+  rebuilds the layout. The `eco` stage no longer lowers the delay, and its
+  tables read 20.9 ps at SS before the repair, after it and after routing
+  (run "Timing ECO for release 1.1").
+- Build time. On this machine, synthesis through detailed routing took
+  2 h 06 min from an empty folder, the `eco` stage 27 min, `finish` and
+  the views 17 min, and `make signoff` 50 min (24 min of `signoff run` and 26 min of own checks) (run "Release 1.1"). On the
+  slower machine of run "Release 1.0" the flow took about six hours.
 - CI takes 26 to 50 minutes (1,564 s for the CI run of commit
   `35a4fbe`, 1,681 s for `.ci/run` on a clean clone of `eaf45b2`, 2,980 s
   on an earlier machine), most of it in
@@ -189,14 +200,13 @@ inputs are unchanged is taken from `build/flow/` as it stands. Each layout
 stage runs at a thread count fixed in the `Makefile` (12 for detailed
 routing and the `eco` stage, 4 or 8 for the others), whatever `THREADS`
 says, because placement and routing results depend on it. The release
-build from an empty folder gave the same databases, byte for byte, as the
-recorded build of run "Split clock leaves, signed off". Its stages took
-4 min (synthesis), 4 min (floorplan, scan and power grid), 41 min
-(placement), 60 min (clock tree), 18 min (global route), 3 h 08 min
-(detailed route, 12 threads, peak 40.3 GB), 24 min (`eco`), 10 min
-(`finish`) and 10 min (`make -j3 views`), about six hours in all; `make
-signoff` then took 65 min for `signoff run` and 33 min for the own checks
-(run "Release 1.0").
+1.1 build from an empty folder gave the databases of release 1.0 byte for
+byte through detailed routing, and the ECO's layout of run "Timing ECO for
+release 1.1" after it. Its stages took 2 min (synthesis), 2 min
+(floorplan, scan and power grid), 22 min (placement), 26 min (clock tree),
+9 min (global route), 60 min (detailed route, 12 threads, peak 40.4 GB),
+27 min (`eco`), 6 min (`finish`) and 11 min (`make views`) (run "Release
+1.1").
 
 ## Documents
 
