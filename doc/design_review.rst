@@ -286,7 +286,7 @@ was not changed for any of them.
      - minor
      - Not fixed in release 1.0. In release 1.1 the ``eco`` stage no longer
        lowers the delay, because it cannot be put back in the session. The
-       sign-off constraints' helper refuses to unset or replace an input
+       sign-off constraints' own procedures refuse to unset or replace an input
        delay that has a reference pin (OpenSTA crashes some time after one
        is deleted), and ``-add_delay`` keeps the lower minimum. The scan
        inputs have 13.5 ps or more at sign-off on the routed 1.0 database,

@@ -541,7 +541,7 @@ foreach inst $held {
 # Hold buffers may not take setup below its margin. The scan inputs are repaired against their constraint
 # as written. This session's three corners pick another reference register for their input delays than
 # sign-off does, so their hold reads up to 5.1 ps better here (scan_in[15] at SS), but lowering the delay
-# for the repair cannot be undone in the session. The sign-off constraints' helper refuses to unset or
+# for the repair cannot be undone in the session. The sign-off constraints' own procedures refuse to unset or
 # replace an input delay with a reference pin, and a second set_input_delay -add_delay keeps the lower
 # minimum, so the table after the repair read the scan inputs 10 ps low. On the routed database of
 # release 1.0 they have 13.5 ps or more at sign-off, so they need no repair against the 10 ps margin.

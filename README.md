@@ -18,6 +18,9 @@ on that build (run "Release 1.1"). Both ended SIGNOFF PASS: 31
 checks passed and none open, with frozen now judged against the routed
 1.0 database and antenna, levels and faults not applicable. Synthesis
 through detailed routing gave the databases of release 1.0 byte for byte.
+After the release one comment of the `eco` stage's script was reworded, so
+a build of a later commit runs that stage once more; its commands are
+those of `7ae6c62`.
 One of the project's own checks is open on that build: the clock report
 misses its skew and insertion aims (see Open items). The others passed:
 floorplan, scan flush, reset, targets (SLVT share, utilization, idle to
