@@ -172,7 +172,8 @@ failing test that calls for it.
   2 h 06 min from an empty folder, the `eco` stage 27 min, `finish` and
   the views 17 min, and `make signoff` 50 min (24 min of `signoff run` and 26 min of own checks) (run "Release 1.1"). On the
   slower machine of run "Release 1.0" the flow took about six hours.
-- CI takes 26 to 50 minutes (1,564 s for the CI run of commit
+- CI takes 26 to 50 minutes (1,885 s for `.ci/run` on a clean clone of
+  `22a553d`, 1,564 s for the CI run of commit
   `35a4fbe`, 1,681 s for `.ci/run` on a clean clone of `eaf45b2`, 2,980 s
   on an earlier machine), most of it in
   timing-driven placement of 110,000 instances, against the 20 minutes
