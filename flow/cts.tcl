@@ -1,7 +1,6 @@
 # Clock tree
 
 source flow/settings.tcl
-set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set small_gate_args {-sink_clustering_size 30 -sink_clustering_max_diameter 40 -sink_clustering_buffer BUFx6f_ASAP7_75t_SL}
 set large_gate_args {-sink_clustering_size 40 -sink_clustering_max_diameter 50 -sink_clustering_buffer BUFx8_ASAP7_75t_SL}
 set small_gate_root BUFx8_ASAP7_75t_SL
@@ -53,8 +52,8 @@ if {[info exists ::env(CTS_PHASE)]} {
   }
   set arguments [expr {$phase eq "small" ? $small_gate_args : $large_gate_args}]
   set_wire_rc -clock -layer M5
-  set root_buffer [expr {$phase eq "small" ? $small_gate_root : "BUFx16f_ASAP7_75t_SL"}]
-  clock_tree_synthesis -clk_nets [join $gated_nets " "] -root_buf $root_buffer -buf_list $tree_buffers \
+  set root_buffer [expr {$phase eq "small" ? $small_gate_root : $clock_root_buffer}]
+  clock_tree_synthesis -clk_nets [join $gated_nets " "] -root_buf $root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable {*}$arguments -no_insertion_delay -apply_ndr none -dont_use_dummy_load
   foreach {pin net} $sram_clocks {
     $pin connect $net
@@ -97,7 +96,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets [join $roots " "] -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_buffers \
+clock_tree_synthesis -clk_nets [join $roots " "] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable {*}$root_args -no_insertion_delay -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
 write_db $build/6_cts_tree.odb
@@ -264,7 +263,6 @@ foreach {pin root} $sram_clocks {
 # at its input up to the latest branch as first measured, and a later round adds only where a branch is
 # still 0.7 of a buffer short, because a buffer too many can't be taken back.
 set ::clock_tree_built 1
-set clock_balance_buffer BUFx4_ASAP7_75t_SL
 set balance_step 26.0
 proc clock_input {inst} {
   if {[string match ICG* [[$inst getMaster] getName]]} {

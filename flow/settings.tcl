@@ -135,10 +135,12 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Clock tree
-# SLVT tree buffers shorten the insertion delay, on which the 5% derate acts.
-set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
-set clock_root_buffer BUFx12_ASAP7_75t_SL
-set clock_delay_buffer BUFx4_ASAP7_75t_L
+# Every buffer of the tree is SLVT, which shortens the insertion delay on which the 5% derate acts: the
+# tree builder's buffers, the root buffer of the root tree and of the gates with over 100 registers, and
+# the buffer that balances early branches.
+set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_balance_buffer BUFx4_ASAP7_75t_SL
 
 # Routing
 set layer_adjustment 0.25
