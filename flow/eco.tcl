@@ -644,12 +644,13 @@ set skew_count 0
 for {set round 0} {$round < 4} {incr round} {
 
   # Find the registers under case analysis, then build their buffers without it
-  # The first version built them with the test pins held, and the session stopped with a double free
-  # when the next round timed the design again.
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   set worst [sta::worst_slack -max -scene slow]
   set chosen {}
   if {$worst < $setup_margin} {
+    # Each search frees the path ends of the one before it, so the capturing registers are named first
+    # and the paths that each launches are searched only once that list is read.
+    set capturing {}
     foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 1000 \
         -endpoint_path_count 1] {
       set iterm [sta::sta_to_db_pin [$path_end pin]]
@@ -661,11 +662,13 @@ for {set round 0} {$round < 4} {incr round} {
       if {![$master isSequential] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} {
         continue
       }
-      set launched [find_timing_paths -from [get_pins "[$inst getName]/CLK"] -path_delay max -scenes slow \
-        -group_path_count 1]
+      lappend capturing [$inst getName]
+    }
+    foreach name [lsort -unique $capturing] {
+      set launched [find_timing_paths -from [get_pins "$name/CLK"] -path_delay max -scenes slow -group_path_count 1]
       set spare [expr {[llength $launched] ? [[lindex $launched 0] slack] * 1e12 : 1000.0}]
       if {$spare - $skew_step >= $setup_margin} {
-        lappend chosen [$inst getName]
+        lappend chosen $name
       }
     }
   }
