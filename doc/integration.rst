@@ -285,8 +285,9 @@ Streams
 
 The output lags the input by two lines and two pixels. After the last line
 of a frame the block runs a flush of two lines and two pixels with
-``s_axis_tready`` low, so vertical blanking must be at least two lines
-(1,024 slots of six cycles) to keep the input free of stalls. Back pressure
+``s_axis_tready`` low. Vertical blanking must be at least two lines and
+five slots (1,029 slots of six cycles, from the last beat of a frame to the
+first beat of the next) to keep the input free of stalls. Back pressure
 on ``m_axis_tready`` fills a ten-entry skid buffer and then holds the input
 stream. Nothing is lost in either case.
 
@@ -726,8 +727,9 @@ and that every AXI4-Lite response and read value equals the model's. Cycle
 timing and gaps in ``m_axis_tvalid`` are not compared. Two points depend on
 timing, so leave them out of a capture:
 
-- a commit whose write response falls after the transfer of a start-of-frame
-  beat and before the frame's third beat, which may act on either frame
+- a commit whose ``s_axil_bvalid`` rises after the transfer of a
+  start-of-frame beat and before the frame's third beat, which may act on
+  either frame
 - reads of ``CONTROL`` and ``STATUS`` before the block has drained and
   stood idle for 32 cycles, because ``COMMIT`` and ``BUSY`` follow the
   pipeline
@@ -755,6 +757,8 @@ These items are open after run "Release 1.1", as in the README.
 - SRAM views. ``fakeram_256x64`` has a typical-corner Liberty and no layout,
   so every path at an SRAM pin, the SRAM power and the drop are
   estimates until the real memory's views are put in.
+- Lane count. One pixel every ``3 * ceil(25 / LANES)`` cycles above 13
+  lanes is not built.
 - Timing ECO. On this layout the ``eco`` stage found nothing to repair and
   routed nothing. When it has to route, the router's first pass walks the
   whole die (about an hour at 12 threads) and reads about 1,620 spacing

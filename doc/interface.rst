@@ -170,9 +170,10 @@ high, and the last beat of each line has ``s_axis_tlast`` high. Gaps in
 ``s_axis_tready`` is low while the two-entry input buffer is full, during
 the flush of two lines and two pixels after the last line of a frame, while
 a start-of-frame beat waits for the previous frame to leave the weight
-stage, and while the core is in reset. Vertical blanking must therefore be
-at least two lines (1,024 slots of six cycles) to keep the input free of
-stalls. Shorter blanking loses nothing, since the stream is held.
+stage, and while the core is in reset. Vertical blanking must be at least
+two lines and five slots (1,029 slots of six cycles, from the last beat of a
+frame to the first beat of the next) to keep the input free of stalls.
+Shorter blanking loses nothing, since the stream is held.
 
 Output stream
 -------------
@@ -222,10 +223,10 @@ are ignored.
      - The read returns the written value.
    * - A status bit set by the core and cleared by a write in the same cycle
      - The bit stays set, so no event is lost.
-   * - A commit whose write response comes before the start-of-frame beat
+   * - A commit whose ``s_axil_bvalid`` rises before the start-of-frame beat
        is transferred
      - The frame runs with the new set.
-   * - A commit whose write response comes after the third beat of a frame
+   * - A commit whose ``s_axil_bvalid`` rises after the third beat of a frame
        is transferred
      - The frame keeps its set, and the next frame runs with the new one.
        Between these two points the order is free, because the input
@@ -236,6 +237,11 @@ are ignored.
    * - A commit write in the cycle in which the core loads the live copies
      - The load takes the bank as it was, and the new commit stays pending
        for the next frame start.
+   * - An AXI4-Lite reset asserted while a commit is pending, from four core
+       cycles before the start-of-frame beat is transferred to the frame's
+       third beat
+     - The frame runs with the committed set or keeps its live copies. The
+       order is free.
    * - Shadow writes at any time relative to a frame start
      - No effect on any frame until a commit, so a frame never runs with part
        of a set.
@@ -268,16 +274,20 @@ Offsets are in bytes from the base of the port.
      - Write 1 (with ``wstrb[0]``) to copy every shadow register into the
        committed bank at once. Reads 1 while a load of the live copies is
        due, from a commit or a core reset until the next frame start. It
-       therefore reads 1 after power-up.
+       therefore reads 1 after power-up. After an AXI4-Lite reset alone it
+       reads 1 only while a core reset's load is due.
    * - ``0x008``
      - ``STATUS``
      - RW1C, RO
      - [0] ``SHORT_LINE``, [1] ``LONG_LINE``, [2] ``FRAME_ABANDONED``,
        [3] ``BEAT_DROPPED``, [8] ``BUSY`` (RO)
      - 0
-     - Sticky error bits, cleared by writing 1 with ``wstrb[0]``. ``BUSY``
-       is high from the acceptance of a start of frame to the last slot of
-       its flush.
+     - Sticky error bits, cleared by writing 1 with ``wstrb[0]``. A bit is
+       set two core cycles after the sequencer acts on the beat that causes
+       it, which waits in the two-entry input buffer behind the beats ahead
+       of it (and a start of frame in mid-frame behind any masked
+       completion). ``BUSY`` is high from the acceptance of a start of frame
+       to the last slot of its flush.
    * - ``0x00C``
      - ``FRAME_HEIGHT``
      - RW

@@ -69,7 +69,9 @@ Data flow
      - as needed
 
 ``LANES`` is the sizing parameter. It is 13 and may lie between 13 and 25.
-A pixel takes ``3 * ceil(25 / LANES)`` beats, which is six at 13 lanes.
+A pixel takes ``3 * ceil(25 / LANES)`` beats, which is six at 13 lanes. At
+every ``LANES`` the sequencer issues one slot every six cycles, so more than
+13 lanes add area without raising the rate.
 
 Arithmetic
 ----------
@@ -365,7 +367,9 @@ Malformed input
 
 A start of frame is in mid-frame while the frame still expects input
 lines. The output line in progress is the row of the center of the next
-slot that the sequencer would issue. Zero pixels run from that center to
+slot that the sequencer would issue. A start of frame that arrives while a
+short line is being completed is handled once that line reaches column 511.
+Zero pixels run from that center to
 column 511, even where the window would be complete. There are none when
 that center lies in a row below 0 or at column 0, because the previous
 output line has then ended with its ``m_axis_tlast``. A zero pixel never
@@ -471,7 +475,13 @@ credit returns at each output transfer.
 The sequencer waits ten cycles after the last slot of a frame before it
 strobes the configuration load, which is the time that slot's last beat
 takes to leave the weight stage. The start-of-frame beat is taken in the
-next cycle.
+next cycle, by the frame's first slot, at the earliest 13 cycles after the
+last flush slot.
+The input buffer takes no beat behind a waiting start of frame, so the input
+is free of stalls when that beat arrives at most five cycles before its
+slot. The last input slot issues up to five cycles after its beat and the
+flush takes 1,026 slots (6,156 cycles), so this holds from 6,169 cycles
+after the last beat of the previous frame, 1,029 slots of six cycles.
 
 Clocks and resets
 -----------------
@@ -509,7 +519,9 @@ registers accept a transfer.
      - Drops the transaction in progress. Returns the shadow registers and
        the committed bank to their defaults, and clears a pending commit.
        The live copies keep their values until the next commit, and the
-       status bits, which are core state, keep theirs.
+       status bits, which are core state, keep theirs. A write whose address
+       and data were both accepted before the reset has taken effect, and
+       only its response is lost.
 
 Clock tree
 ~~~~~~~~~~

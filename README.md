@@ -120,6 +120,9 @@ Release 1.1 stays buildable from its commit.
 - SRAM views. `fakeram_256x64` has a typical-corner Liberty and no layout,
   so every path at an SRAM pin, the SRAM power and the drop are estimates
   until the real memory's views are put in.
+- Lane count. One pixel every `3 * ceil(25 / LANES)` cycles above 13 lanes
+  is not built: at every `LANES` the sequencer issues one slot every six
+  cycles.
 - Timing ECO side effects. The ECO's new wires may pass a clock net at the
   default spacing, because the double-spacing rule is lifted from the kept
   nets while the stage routes, and this was not measured. The router wrote
