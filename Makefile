@@ -41,14 +41,15 @@ KEY_cts := $(call hash,$(KEY_place),flow/cts.tcl flow/scan_order.tcl)
 KEY_grt := $(call hash,$(KEY_cts),flow/global_route.tcl)
 KEY_route := $(call hash,$(KEY_grt),flow/route.tcl)
 KEY_eco := $(call hash,$(KEY_route),flow/eco.tcl)
-KEY_finish := $(call hash,$(KEY_eco),flow/finish.tcl flow/gds.py)
+KEY_eco2 := $(call hash,$(KEY_eco),flow/eco.tcl)
+KEY_finish := $(call hash,$(KEY_eco2),flow/finish.tcl flow/gds.py)
 KEY_drop := $(call hash,$(KEY_pdn),flow/drop.tcl)
 KEY_views := $(call hash,$(KEY_finish),flow/views.tcl)
 export TRIAL_ORIENT
 TRIAL_NAME := trial$(if $(TRIAL_ORIENT),_$(TRIAL_ORIENT))
 KEY_$(TRIAL_NAME) := $(call hash,$(TRIAL_ORIENT),flow/settings.tcl flow/trial_sram.tcl flow/pdn.tcl)
 
-STAGES := synth floorplan scan pdn gpl place cts grt route eco finish
+STAGES := synth floorplan scan pdn gpl place cts grt route eco eco2 finish
 
 .PHONY: all $(STAGES) bumps drop trial views signoff ci model cases images clean FORCE
 all: finish
@@ -116,8 +117,16 @@ $(B)/7_eco.odb: $(B)/keys/eco | $(B)/7_route.odb
 	ECO_PHASE=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/7_eco_route.log | grep --line-buffered -E '^(eco:|Error|\[ERROR)'
 	ECO_PHASE=report $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/7_eco_report.log | grep --line-buffered -E '^(eco:|Error|\[ERROR)'
 
+# Second round of the timing ECO on the first round's routed result
+eco2: $(B)/7_eco2.odb
+$(B)/7_eco2.odb: $(B)/keys/eco2 | $(B)/7_eco.odb
+	@echo "make: eco2 ($(KEY_eco2))"
+	ECO_ROUND=2 ECO_PHASE=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/7_eco2.log | grep --line-buffered -E '^(eco:|Error|\[ERROR)'
+	ECO_ROUND=2 ECO_PHASE=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/7_eco2_route.log | grep --line-buffered -E '^(eco:|Error|\[ERROR)'
+	ECO_ROUND=2 ECO_PHASE=report $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/7_eco2_report.log | grep --line-buffered -E '^(eco:|Error|\[ERROR)'
+
 finish: $(B)/final.gds
-$(B)/final.gds: $(B)/keys/finish | $(B)/7_eco.odb
+$(B)/final.gds: $(B)/keys/finish | $(B)/7_eco2.odb
 	@echo "make: finish ($(KEY_finish))"
 	THREADS=$(THREADS_finish) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/logs/8_finish.log | grep --line-buffered -E '^(finish:|Error|\[ERROR)'
 	$(KLAYOUT) -r flow/gds.py -rd source=$(B)/8_final.def -rd gds=$@ \

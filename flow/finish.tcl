@@ -1,10 +1,10 @@
 # Finishing
 
 source flow/settings.tcl
-read_db $build/7_eco.odb
+read_db $build/7_eco2.odb
 read_libraries
 set_parasitics
-puts "finish: read $build/7_eco.odb"
+puts "finish: read $build/7_eco2.odb"
 
 # Rename nets that share a name with an instance
 # Verilog keeps nets and instances in one name space, and the scan enable tree names each buffer
