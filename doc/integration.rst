@@ -75,6 +75,12 @@ equals. The project's own checks ran on the same build, and one of them is
 open, the clock report, which misses its skew and insertion aims (see
 `Known limits and what is still open`_).
 
+Commit ``cb1e5a5`` and later hold a newer layout of the same function, with
+a rebuilt clock tree and its own committed views, signed off on a
+development build but not released (run "New clock tree, signed off").
+These notes do not describe it: take the views of release 1.1 from its
+commit.
+
 Worst slack of each mode and corner, with extracted parasitics and 5% OCV
 (run "Timing ECO for release 1.1"):
 

@@ -537,15 +537,18 @@ registers of a root leaf, or an SRAM's own buffer) is delayed to the latest
 branch of its clock with ``BUFx4`` buffers, and ``s_axil_aclk`` is delayed
 at its root to the mean arrival of ``clk``. Every buffer and gate of the
 tree is SLVT. No register takes a later clock for setup, except those that
-the ``eco`` stage lists in ``reports/7_eco_skew.txt``. The nets that drive
+the ``eco`` stage's rounds list in ``reports/7_eco_skew.txt`` and
+``reports/7_eco2_skew.txt`` (seven ``solver_green`` registers, none in the
+second round, in run "New clock tree, signed off"). The nets that drive
 only buffers and gates carry the rule ``clock_trunk``, with twice the
 minimum spacing on M3 to M7 and the default on M1 and M2.
 
 The aims over all ``clk`` sinks are 40 ps of skew and 350 ps of insertion at
-SS with the 5% late derate. This is the tree that the flow builds at the
-head of the repository, and it has not been signed off. Release 1.1 keeps
-the tree with useful skew that the integration notes describe in section
-"Clocks", with its measured figures.
+SS with the 5% late derate. The signed-off layout of run "New clock tree,
+signed off" reads 87.1 ps and 386.6 ps, with 90% of the sinks within 312.8
+to 337.3 ps, so both aims are missed. Release 1.1 keeps the tree with
+useful skew that the integration notes describe in section "Clocks", with
+its measured figures.
 
 Test modes
 ----------

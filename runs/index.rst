@@ -336,3 +336,13 @@ first full pass to run "Split clock leaves, signed off", are kept in
      - 0
      - 244.08 x 164.16
      - `Clock tree for release 1.2 <clock_tree_1_2.rst>`_
+   * - New clock tree, signed off
+     - frozen RTL, release 1.1 placement, new clock tree, 2,856 hold buffers, 7 registers delayed by the ``eco`` stage
+     - sign-off (SIGNOFF PASS, ``--record``), development build, not released
+     - +12.0
+     - 0.00
+     - +10.7
+     - 0
+     - 0
+     - 244.08 x 164.16
+     - `New clock tree, signed off <new_tree_signoff.rst>`_

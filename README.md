@@ -6,178 +6,137 @@ camera ISP. It takes three registered exposures of a 512-pixel stripe on a
 least squares over a 5x5 window of all three exposures, with ghost and
 spatial weights, and sends 16-bit RGB on a 48-bit AXI4-Stream at one pixel
 every six cycles. It is hardened flat as `forsythia_mfm` in ASAP7 at 1.2 GHz,
-with six 256x64 SRAMs, and configured over AXI4-Lite. Release 1.1 (commit
-`7ae6c62`) is signed off: on a build from an empty folder, `make signoff`
-and `signoff run signoff/forsythia_mfm.toml --release` both ended SIGNOFF
-PASS (run "Release 1.1"). Release 1.2, a new clock tree without useful
-skew, is in progress and not signed off (run "Clock tree for release
-1.2"). The targets table gives release 1.1's figures, built from commit
-`7ae6c62`.
+with six 256x64 SRAMs, and configured over AXI4-Lite.
 
-![Routed block of release 1.0; release 1.1 adds 73 hold buffers and swaps 22 cells to SLVT, which this picture does not show](runs/split_leaves_final.png)
+The layout that the flow builds at commit `cb1e5a5` is signed off (later
+commits change no input of a flow stage):
+`signoff run signoff/forsythia_mfm.toml --record` ended SIGNOFF PASS on its
+build (run "New clock tree, signed off"), and the committed views and
+`runs/signoff.csv` are that build's. It has a new clock tree without
+useful skew on all but seven registers, and is not a release: the release
+procedure (a fresh clone built from an empty folder, `make signoff` and
+`--release`) was not run on it. Release 1.1 (commit `7ae6c62`, run "Release
+1.1") stays the last release and builds from its commit. The targets table
+gives the figures of run "New clock tree, signed off".
+
+![Routed block at commit cb1e5a5 (run "New clock tree, signed off")](runs/new_tree_signoff_final.png)
 
 ## Targets and results
 
-Each figure names its run, recorded in `runs/`. Release 1.1 figures come
-from its `signoff run --release` on the routed and extracted layout, from
-the project's own checks in the same build's `make signoff`, or from the
-build's reports where the row says so. Run "Timing ECO for release 1.1" is
-the sign-off run of the same layout that wrote `runs/signoff.csv`, and
-release 1.0's figures are in run "Release 1.0" (commit `205efa3`).
+Each figure names its run, recorded in `runs/`. The figures come from the
+sign-off run's report, from the project's own checks on the same build
+(`make -k` of the own checks of `make signoff`, with that run's
+parasitics), or from the build's reports where the row says so. Release
+1.1's figures are in run "Release 1.1".
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, 833 ps | not negative, and 10 ps handed over in `func` | +13.4 ps in `func` (`color_unit[0].moment_unit[0].tree.lane_terms[587]`), +3,272.6 ps on registers in `shift` and +2,375.5 ps on its outputs (`scan_en` to `scan_out[7]`) | Release 1.1 | met |
-| Setup slack at TT and FF in `func` | not negative | +149.8 ps (TT), +209.5 ps (FF) | Release 1.1 | met |
-| Hold slack in both modes | not negative, and 10 ps handed over at every corner | +16.3 ps (SS) and +14.1 ps (TT), both on `scan_in[15]` into the scan input of `s_axil_rdata[6]`; +11.2 ps (FF), `solver_green.rounding_shift[4]` into `solver_green.final_shift[4]`; the same in `func` and `shift` | Release 1.1 | met |
-| Clock slew | 60 ps or less | 55.0 ps at TT (`line_buffer_2.bank[0].first_word[0]`), 0 of 14,121 clock pins over, in both modes | Release 1.1 | met |
-| Slew, capacitance and fanout | the kit's and the specification's limits | no violation (`electrical`, 13 of 13) | Release 1.1 | met |
-| `s_axil_aclk` period and relation to `clk` | 600 MHz, `clk` divided by two outside the block and synchronous to it | 1,666 ps in the constraints, twice the 833 ps of `clk` with rising edges aligned, and sign-off's `sdc` check read 1.666 ns. Sign-off times the two clocks together (`related_clocks`). The division is made outside the block, so nothing in the block measures it; the testbench divides `clk` by two | Release 1.1 | met |
-| Port budgets in `func` | 330 ps on the input stream, 375 ps on the output stream, 830 ps on AXI4-Lite; 417 ps on the scan and test ports in the limits | Constrained as specified from the mean clock arrival at the registers, minimum 0 ps, and sign-off's `sdc` check passed every budget in both modes. Worst port slack inside the block (setup at SS, hold at the worst corner): input stream +137.4 and +20.2 ps, output stream +40.7 ps (`m_axis_tready`, +54.2 ps on the outputs) and +18.4 ps, AXI4-Lite +108.6 and +15.3 ps, scan inputs +53.7 and +14.1 ps. `scan_out` is constant in `func`, and `scan_en` and `test_mode` are held | Release 1.1 | met |
-| Port budgets in `shift` | 1,000 ps on every port in the limits | Worst setup +2,375.5 ps (`scan_en` to `scan_out[7]`, SS), every other interface +3,272.6 ps or more; output hold +94.5 ps at SS and +66.9 ps at TT on `scan_out[14]`, other hold as in `func` | Release 1.1 | met |
-| Scan mode | full scan in 16 chains, shift at 200 MHz, clock gates transparent in shift | 16 chains hold 14,117 of the 14,121 registers (the four reset synchronizer flops are left out), 15 chains on `clk` with 901 or 902 flops and chain 15 on `s_axil_aclk` with 599. `shift` is timed at 5.0 ns and met as above. The scan flush shifted all 16 chains of the final netlist through the 283 clock gates, whose test enables follow `scan_en`, and passed | Release 1.1, own checks | met |
+| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, 833 ps | not negative, and 10 ps handed over in `func` | +12.0 ps in `func` (`solver_red.cofactor_length[1]` to `solver_red.multiply[0].stage.booth_digit[3].low` in the `eco2` stage's own report, which reads the same figure), +2,401.9 ps in `shift` | New clock tree, signed off | met |
+| Setup slack at TT and FF in `func` | not negative | +135.7 ps (TT), +197.2 ps (FF) | New clock tree, signed off | met |
+| Hold slack in both modes | not negative, and 10 ps handed over at every corner | +27.5 ps (SS), +17.4 ps (TT), +10.7 ps (FF), the same in `func` and `shift`; the `eco2` stage's own report names `solver_blue.low_pair.inner.c[2]` into `c[10]` at SS and TT and `lane_sample[48]` into `lane_unit[7].product_stage.weight[7]` at FF | New clock tree, signed off | met |
+| Hold buffers | at most 3,000 in the final layout (release 1.1 had 5,707) | 2,856 (`hold*` cells of the final netlist, from the global-route stage and both `eco` rounds) | New clock tree, signed off | met |
+| Clock slew | 60 ps or less | 51.3 ps (sign-off's `clocks` check) | New clock tree, signed off | met |
+| Clock tree over all `clk` sinks | 40 ps of skew and 350 ps of insertion at SS (aims) | 87.1 ps and 386.6 ps with sign-off's parasitics (75.1 and 308.1 ps at TT, 69.4 and 267.9 ps at FF); 90% of the sinks within 312.8 to 337.3 ps at SS; 2,321 buffers and 279 clock gates. `s_axil_aclk`: 25.9 ps and 373.5 ps | New clock tree, signed off, own checks | missed, pending |
+| Slew, capacitance and fanout | the kit's and the specification's limits | no violation (`electrical`, 13 of 13) | New clock tree, signed off | met |
+| `s_axil_aclk` period and relation to `clk` | 600 MHz, `clk` divided by two outside the block and synchronous to it | 1,666 ps in the constraints, twice the 833 ps of `clk` with rising edges aligned, and sign-off's `sdc` check read 1.666 ns. Sign-off times the two clocks together (`related_clocks`). The division is made outside the block, so nothing in the block measures it; the testbench divides `clk` by two | New clock tree, signed off | met |
+| Port budgets in `func` and `shift` | 330 ps on the input stream, 375 ps on the output stream, 830 ps on AXI4-Lite; 417 ps on the scan and test ports in the limits; 1,000 ps on every port in `shift` | Constrained as specified from the mean clock arrival at the registers, minimum 0 ps, and sign-off's `sdc` check passed every budget in both modes, with every port path inside the slack figures above. The worst slack of each interface was not extracted for this layout | New clock tree, signed off | met |
+| Scan mode | full scan in 16 chains, shift at 200 MHz, clock gates transparent in shift | 16 chains hold 14,117 of the 14,121 registers (the four reset synchronizer flops are left out), 15 chains on `clk` with 901 or 902 flops and chain 15 on `s_axil_aclk` with 599, each ordered by clock leaf after the tree is built. `shift` is timed at 5.0 ns and met as above. The scan flush shifted all 16 chains of the final netlist through the clock gates and passed | New clock tree, signed off, own checks | met |
 | SRAM read to accumulator latency | 12 cycles at most, with the phase permutation in one stage | 12 cycles from the first read of a word to the accumulator update of part 1 of its window, in every exposure, and one register stage from the beat bus to the lane registers, on the RTL over four frames with all four CFA patterns (`make latency`, run by `make ci`; the same bench fails as it must with a limit of 11 and with two stages expected) | Latency test, commit `986d3b7` | met |
-| Pin edges and SRAM placement | input stream west, output stream east, AXI4-Lite south; SRAMs on the north and south edges with their pins facing the core | 72 pins on the west edge and 68 on the east edge (M4), 108 on the south edge (M5), none on the north edge. The six SRAMs stand unturned in a north and a south row, flush with the core, mirrored so that every pin face looks toward the vertical center line. The floorplan check passed (58 checks: pin sides, the AXI4-Lite gap, macro rows, edges and pin faces) | Release 1.1, own checks | met |
-| Routing layers | signals on M1 to M7, M8 and M9 for power | 703,217 µm of signal wire on M2 to M7, none on M1, M8 or M9; sign-off's `routing` check found no net above M7, and VDD and VSS run as straps on M8 and M9 | Release 1.1 | met |
-| Placed setup slack in `func` (ideal clocks) | -42 ps or better | -15.0 ps (TNS -0.09 ns), from the build's placement report, which is byte for byte release 1.0's | Release 1.1 | met |
-| Throughput (bench `workload`) | 6.0 cycles a pixel or fewer | 6.00 | Release 1.1 | met |
-| Output bit-exact against the C model | every bench run | 15 of 15 bench items | Release 1.1 | met |
-| Line and branch coverage | 90% each | 99.7% of lines, 98.4% of branches | Release 1.1 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 100% of both draws | Release 1.1 | met |
-| Cells | about 50,000 planned, corrected to about 100,000 | 102,479 after synthesis, 116,154 placed in the final layout (fill and taps aside), 96,983 without buffers and ties (sign-off `size`) | Release 1.1 | see below |
-| SLVT share of cells | 25% or less | 11.6% (13,435 of 116,154) | Release 1.1, own checks | met |
-| Idle to full-load standard-cell power | 15% or less | 8.3% (5.201 against 62.921 mW, with sign-off's extracted TT parasitics of the routed layout) | Release 1.1, own checks | met |
-| Utilization | 46% at the start | 46.0% at the floorplan, 52.7% after routing | Release 1.1, own checks | as planned |
-| Static IR drop per rail | 3% or less | 1.17% (8.2 mV) on VSS, 0.95% (6.7 mV) on VDD, at 83.1 mW | Release 1.1 | met |
-| DRC and LVS | clean | `drc` 3 of 3 (on the deck's default 85 of 425 windows), `lvs` 7 of 7, no short and no open of 116,679 nets | Release 1.1 | met |
-| Timing ECO kept to the routed 1.0 layout | logic-only change | sign-off's `frozen` passed against 1.0's routed database: 73 cells added, 22 resized (threshold swaps), none moved or removed, 768 nets rerouted; seven clock cells swapped to SLVT are excepted from its clock-tree item | Release 1.1 | met |
-| ECO detailed routing time | 30 minutes or less (aim) | 14 min 53 s at 12 threads for 146 nets, peak 37.9 GB; 128 violations after the first pass, none only between kept wires, 0 at the end | Timing ECO for release 1.1 | met |
-| Routed layout, GDS, full sign-off | SIGNOFF PASS | SIGNOFF PASS: 31 checks passed, none open, with `--release` (`record` 21 of 21, `lock` 3 of 3, `frozen` 8 of 8) | Release 1.1 | met |
+| Pin edges and SRAM placement | input stream west, output stream east, AXI4-Lite south; SRAMs on the north and south edges with their pins facing the core | 72 pins on the west edge and 68 on the east edge (M4), 108 on the south edge (M5), none on the north edge. The six SRAMs stand unturned in a north and a south row, flush with the core, mirrored so that every pin face looks toward the vertical center line. The floorplan check passed (58 checks) | New clock tree, signed off, own checks | met |
+| Routing layers | signals on M1 to M7, M8 and M9 for power | 673,574 µm of signal wire on M2 to M7, none on M1, M8 or M9; sign-off's `routing` check passed | New clock tree, signed off | met |
+| Placed setup slack in `func` (ideal clocks) | -42 ps or better | -15.04 ps, from the build's placement report, as in release 1.1 | New clock tree, signed off | met |
+| Throughput (bench `workload`) | 6.0 cycles a pixel or fewer | 6.00 | New clock tree, signed off | met |
+| Output bit-exact against the C model | every bench run | 15 of 15 bench items | New clock tree, signed off | met |
+| Line and branch coverage | 90% each | 99.7% of lines, 98.4% of branches | New clock tree, signed off | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100% of both draws | New clock tree, signed off | met |
+| Cells | about 50,000 planned, corrected to about 100,000 | 102,479 after synthesis, 111,258 placed in the final layout (fill and taps aside), 96,983 without buffers and ties (sign-off `size`) | New clock tree, signed off | see below |
+| SLVT share of cells | 25% or less | 13.3% (14,828 of 111,258) | New clock tree, signed off, own checks | met |
+| Standard-cell power under load at TT | 57.0 mW or less in all, Clock group 14.0 mW or less (aims of the clock work) | 59.79 mW in all, Clock group 16.99 mW (release 1.1: 62.92 and 20.07 mW), with sign-off's extracted TT parasitics | New clock tree, signed off, own checks | missed |
+| Idle to full-load standard-cell power | 15% or less | 6.6% (3.949 against 59.792 mW) | New clock tree, signed off, own checks | met |
+| Utilization | 46% at the start | 46.0% at the floorplan, 51.9% after routing | New clock tree, signed off, own checks | as planned |
+| Static IR drop per rail | 3% or less | 1.18% (8.2 mV) on the worse rail, at 80.1 mW | New clock tree, signed off | met |
+| DRC and LVS | clean | `drc` 3 of 3, `lvs` 7 of 7 | New clock tree, signed off | met |
+| Layout kept from placement | ports, pins, pin order and outline | sign-off's `frozen` passed 4 of 4 against the placed database | New clock tree, signed off | met |
+| ECO detailed routing time | 30 minutes or less (aim) | first round 18 min 10 s for 1,515 nets, second round 17 min 16 s for 23 nets, at 12 threads, peak 19.1 GB; no first-pass violation only between kept wires, 0 at the end | New clock tree, signed off | met |
+| Routed layout, GDS, full sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, none open; antenna, levels, faults and record (renewed by the run) not applicable | New clock tree, signed off | met |
 
 The plan's estimate of 50,000 cells was off by a factor of two at the
 smallest size the function allows (`LANES` = 13, the lower end of its
 range), so the planned size was corrected to about 100,000 cells.
 
-## Changes since release 1.0
+## Changes since release 1.1
 
-Release 1.1 is a timing ECO in the `eco` stage on the routed database of
-release 1.0 (commit `205efa3`), and the function is unchanged (run "Timing
-ECO for release 1.1").
+The layout at commit `cb1e5a5` is rebuilt from the clock tree stage on, on
+release 1.1's placed database, and the function is unchanged (run "New clock tree, signed off";
+the tree's attempts are in run "Clock tree for release 1.2").
 
-- Hold is repaired against 12 ps at SS, TT and FF with 73 buffers, so at
-  least 10 ps is handed over at every endpoint.
-- Setup at SS is repaired against 12 ps by giving 22 cells on the worst
-  paths their SLVT flavor in the database, which keeps every wire.
-- The router's session lifts the clock tree's double-spacing rule off the
-  kept nets. With the rule in place, the routed 1.0 database read back with
-  1,615 M1 and M2 spacing violations in the router that sign-off's DRC of
-  the same layout does not find. The ECO's 146 nets now route clean in
-  15 minutes at 12 threads.
-- The scan inputs' minimum delay is no longer lowered for the repair, so
-  the stage's hold tables read them as sign-off does.
-
-Synthesis through detailed routing of the release build gave the databases
-of release 1.0 byte for byte. One comment in the `eco` stage's script was
-reworded after the release, so a build of a later commit runs that stage
-once more, with the commands of `7ae6c62`.
-
-## Work since release 1.1, not released
-
-The flow from the clock tree stage on is new at the head of `main`, and a
-build of it has not reached sign-off (run "Clock tree for release 1.2").
-Release 1.1 stays buildable from its commit.
-
-- The clock tree is rebuilt without useful skew, with SLVT gates and
-  buffers, the trees under the clock gates built apart from the root trees,
-  and balancing buffers shared ahead of a root leaf. At the tree stage, with
-  placement parasitics, it reads 45.5 ps of skew and 383.4 ps of insertion
-  at SS on `clk` (release 1.1 read 114.6 ps and 519.5 ps there), 2,297
-  buffers, and 17.36 mW in the Clock group under load (20.07 mW).
-- The scan chains are reordered by clock leaf (5,555 leaf crossings before,
-  2,271 after), and hold is repaired on the global routes with the kit's
-  `HB` delay cells: 2,110 hold buffers against 5,634 at the same stage of
-  release 1.1.
-- The trunk nets carry a spacing rule that leaves M1 and M2 at the default,
-  and the `eco` stage routes with every rule in place, swaps no clock cell
-  and measures the spacing of its new wires to the trunk.
+- The clock tree has no useful skew except on seven `solver_green`
+  registers: SLVT gates and buffers (the cells are named in the settings
+  file's clock tree group), the trees under the clock gates built apart
+  from the root trees, and balancing buffers shared ahead of a root leaf.
+  2,321 buffers (4,324 in release 1.1), and the Clock group under load
+  takes 16.99 mW (20.07 mW).
+- The scan chains are ordered by clock leaf after the tree is built, and
+  hold is repaired with the kit's `HB` delay cells: 2,856 hold buffers in
+  all (5,707 in release 1.1).
+- The `eco` stage keeps every routing rule, swaps no clock cell, measures
+  its new wires' spacing to the trunk (none under the rule), and delays the
+  clocks of the registers that swaps and sizing leave short of setup
+  (listed in `reports/7_eco_skew.txt`). Its skew rounds no longer read the
+  path ends of an earlier search, which had stopped the stage twice.
+- A second `eco` round (`make eco2`) repairs what the first round's estimate
+  left short once routed: here one scan-input hold endpoint at FF (-2.6 ps
+  routed, +11.5 ps estimated), mended with 11 hold cells.
 - `make latency` measures the SRAM read to accumulator latency in `make ci`.
+
+Release 1.1's own ECO scripts are those of commit `7ae6c62`, where they
+build that release; the new layout does not use them.
 
 ## Open items
 
-- Clock tree. Over all `clk` sinks the skew is 116.0 ps and the insertion
-  491.1 ps at SS with sign-off's parasitics (84.4 and 370.9 ps at TT, 65.8
-  and 304.0 ps at FF), against aims of 40 ps and 350 ps, so the clock
-  report fails on both (run "Timing ECO for release 1.1"; 115.6 and
-  491.0 ps in run "Release 1.0"). The skew comes from the 863 registers
-  that useful skew delays to close setup in `solver_green`. Without them
-  the useful-skew layout read 47.9 ps and 424.0 ps, and the balanced tree
-  without useful skew reached 49.2 ps and 454.1 ps but missed setup by
-  32.5 ps after routing (runs "Balanced clock tree" and "Reworked flow,
-  routed"). `s_axil_aclk` reads 11.7 ps and 433.8 ps. Both aims stay on the
-  pending list. The clock report is the only one of the project's own
-  checks that fails on the release build, and the floorplan, scan flush,
-  reset, targets, views and clock-crossing checks pass.
+- Clock tree. Over all `clk` sinks the skew is 87.1 ps and the insertion
+  386.6 ps at SS with sign-off's parasitics, against aims of 40 ps and
+  350 ps, so the clock report fails on both and stays on the pending list.
+  90% of the sinks lie within 312.8 to 337.3 ps. The latest are
+  `line_buffer_2.bank[0].first_word` registers (386.6 ps), behind the gate
+  whose leaves the `eco` stage split for clock slew, and the
+  `solver_green.cofactor` registers that it delays for setup (382.4 ps).
+  Without that delay setup read -18.7 ps after the stage's threshold swaps
+  and sizing. The clock report is the only one of the project's own checks
+  that fails, and the floorplan, scan flush, reset, targets, views and
+  clock-crossing checks pass (run "New clock tree, signed off").
+- Power. Under load at TT the standard cells take 59.79 mW and the Clock
+  group 16.99 mW, against the clock work's aims of 57.0 mW and 14.0 mW.
+- Not released. The layout is signed off on a development build; a fresh
+  clone built from an empty folder with `make signoff` and `signoff run
+  --release` has not been run at `cb1e5a5`, and that build would run the
+  first `eco` round again (the development build kept the first round's
+  database from `16dca6b`, whose commands are the same). The integration
+  notes still describe release 1.1.
 - SRAM views. `fakeram_256x64` has a typical-corner Liberty and no layout,
   so every path at an SRAM pin, the SRAM power and the drop are estimates
   until the real memory's views are put in.
 - Lane count. One pixel every `3 * ceil(25 / LANES)` cycles above 13 lanes
   is not built: at every `LANES` the sequencer issues one slot every six
   cycles.
-- Timing ECO side effects. The ECO's new wires may pass a clock net at the
-  default spacing, because the double-spacing rule is lifted from the kept
-  nets while the stage routes, and this was not measured. The router wrote
-  the 604 tree nets back marked as tapered to the default rule, with every
-  segment unchanged. Seven clock cells (four clock-balancing buffers and
-  three clock gates) took their SLVT flavor with the paths they clock, and
-  sign-off's `frozen` check lists them as exceptions (run "Timing ECO for
-  release 1.1").
-- Release 1.2, open. In the build of the new flow, the `eco` stage's repair
-  session stopped with a double free (signal 6) after it had delayed the
-  clock of 11 registers for setup, before its hold repair, so no layout of
-  the new tree has been finished or signed off. On the routed database
-  before that repair, setup at SS read -25.9 ps on `solver_green.cofactor`
-  (8 endpoints) and hold at FF -4.9 ps, with the stage's own extraction.
-  The stage was changed to build those buffers with the test pins free,
-  and that version stopped with a segmentation fault (signal 11) right
-  after its sizing repair, before its first skew round printed, where the
-  test pins are held again. The cause was not found. Still to show on the new
-  layout: the clock report's aims (45.5 ps and 383.4 ps at the tree stage
-  with placement parasitics), the Clock group at 14.0 mW or less (17.36 mW
-  at the tree stage), standard cells at 57.0 mW or less (59.98 mW there),
-  and setup without delaying registers, which the `solver_green.cofactor`
-  paths have not met (-51.3 ps at global route).
-- `[frozen]` at the head of `main` compares ports, pins, pin order and
-  outline with the placed database. It no longer compares logic, because
-  the scan order by clock leaf moves most scan inputs, nor placement and
-  the clock tree, which the tree stage rebuilds.
-- Detailed routing time. In the release 1.1 build the route of the whole
-  block ran 59 min 43 s at 12 threads (peak 40.4 GB, pass 0 leaving the
-  same 23,830 violations as release 1.0), within the 90-minute aim on this
-  machine. On the slower machine of run "Release 1.0" it took 3 h 08 min,
-  so the aim rests on the machine's speed.
+- `[frozen]` compares ports, pins, pin order and outline with the placed
+  database. It does not compare logic, because the scan order by clock leaf
+  moves most scan inputs, nor placement and the clock tree, which the tree
+  stage rebuilds.
+- Global routing. The incremental round after the global-route stage's
+  repair stops with GRT-0116 on the new tree (an M2 and an M5 edge with a
+  usage count below zero), with and without the trunk rule, and the stage
+  then routes every net again. The cause was not found.
 - Hand-off views. The timing models come as a max and a min library for
   each corner and are exact only for the SDC's input driver
-  (`BUFx4_ASAP7_75t_R`). The views check passed 105 checks, the
-  clock-tree-path arcs of each model included, and sign-off's `rebuilt`
-  found the committed views equal to the build (run "Release 1.1").
-- Hold tables after repair. In release 1.1 the global-route stage lowers
-  the scan inputs' minimum input delay by 20 ps for its hold repair and
-  cannot set it back, so its table after repair reads them 20 ps low. At
-  the head of `main` it no longer lowers it.
-- Global routing. The incremental round after the global-route stage's
-  repair stopped with GRT-0116 on the new tree (one M2 and one M5 edge with
-  a usage count below zero), with and without the trunk rule. The stage
-  then routes every net again (22 s, no overflow). The cause was not found.
+  (`BUFx4_ASAP7_75t_R`). Sign-off's `rebuilt` found the committed views
+  equal to the build (run "New clock tree, signed off").
 - Build time. On this machine synthesis through detailed routing took
-  2 h 06 min from an empty folder, the `eco` stage 27 min, `finish` and the
-  views 17 min, and `make signoff` 50 min (24 min of `signoff run` and
-  26 min of own checks) (run "Release 1.1"). On the slower machine of run
-  "Release 1.0" the flow took about six hours.
+  1 h 39 min from an empty folder, the two `eco` rounds 59 min, `finish`
+  and the views 14 min, and `signoff run` 21 min (run "New clock tree, signed off").
 - CI time. CI takes 26 to 50 minutes against the 20 minutes aimed at, most
-  of it in timing-driven placement of 110,000 instances (1,885 s for
-  `.ci/run` on a clean clone of `22a553d`, 1,564 s for the CI run of commit
-  `35a4fbe`, 1,681 s for `.ci/run` on a clean clone of `eaf45b2`, 2,980 s
-  on an earlier machine).
+  of it in timing-driven placement of 110,000 instances (1,863 s for
+  `.ci/run` on a clean clone of `e096ce8`).
 
 ## Using the repository
 
@@ -191,7 +150,7 @@ from that command signs the block off.
 | --- | --- |
 | `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the model checks, the flow through placement, `signoff run --early` and the floorplan check |
 | `make model`, `make cases` | Build and check the C model, regenerate `tests/cases/` |
-| `make synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | One flow stage each, from `build/flow/` checkpoints |
+| `make synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `finish` | One flow stage each, from `build/flow/` checkpoints |
 | `make views` | The hand-off views (GDS, LEF, netlist, SPEF, one SDC per mode, Liberty at SS, TT and FF for max and for min analysis) in `build/views/` |
 | `make signoff` | The whole flow to GDS and the views, then `signoff run signoff/forsythia_mfm.toml` and the project's own checks (floorplan, scan flush, reset, targets, clock report, views, clock crossings) |
 | `make clock_report`, `make check_views`, `make crossing_report` | Three of the own checks alone, on the final database or the views |
@@ -201,9 +160,9 @@ from that command signs the block off.
 
 A stage reruns only when the content of its inputs changes. Each layout
 stage runs at a thread count fixed in the `Makefile` (12 for detailed
-routing and the `eco` stage, 4 or 8 for the others), whatever `THREADS`
+routing and the two `eco` rounds, 4 or 8 for the others), whatever `THREADS`
 says, because placement and routing results depend on it. The stage times
-of the release build are in run "Release 1.1".
+of the last build are in run "New clock tree, signed off".
 
 ## Documents
 
