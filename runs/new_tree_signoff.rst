@@ -6,9 +6,14 @@ release 1.2", the settings file that names the tree's cells, the ``eco``
 stage with its skew rounds repaired, and a second ``eco`` round) was built
 from an empty folder on this machine with ``make finish``, then ``make
 views``, and ``signoff run signoff/forsythia_mfm.toml --record`` ran on that
-build. It ended SIGNOFF PASS. This is a development build, not a release:
-the release procedure (a fresh clone, ``make signoff`` from an empty folder
-and ``--release`` on it) was not run on it.
+build. It ended SIGNOFF PASS. ``signoff run signoff/forsythia_mfm.toml
+--release --out build/signoff_release`` then ran on the same build, beside
+the own checks, and ended SIGNOFF PASS: 31 checks passed (``record`` 21 of
+21 against the renewed record, ``lock`` 3 of 3, ``frozen`` 4 of 4), antenna,
+levels and faults not applicable, 1,437 s to its last check. This is a
+development build, not a release: the release procedure (a fresh clone,
+``make signoff`` from an empty folder and ``--release`` on it) was not run
+on it.
 
 The build ran ``make finish`` at commit ``16dca6b``, whose ``eco`` stage
 was the first round alone. Its result missed hold at FF, so commit

@@ -13,9 +13,10 @@ commits change no input of a flow stage):
 `signoff run signoff/forsythia_mfm.toml --record` ended SIGNOFF PASS on its
 build (run "New clock tree, signed off"), and the committed views and
 `runs/signoff.csv` are that build's. It has a new clock tree without
-useful skew on all but seven registers, and is not a release: the release
-procedure (a fresh clone built from an empty folder, `make signoff` and
-`--release`) was not run on it. Release 1.1 (commit `7ae6c62`, run "Release
+useful skew on all but seven registers. `signoff run --release` on the same
+build ended SIGNOFF PASS too (31 checks, `record` 21 of 21), but it is not a
+release: the release procedure (a fresh clone built from an empty folder,
+`make signoff` and `--release` there) was not run on it. Release 1.1 (commit `7ae6c62`, run "Release
 1.1") stays the last release and builds from its commit. The targets table
 gives the figures of run "New clock tree, signed off".
 
@@ -107,9 +108,9 @@ build that release; the new layout does not use them.
   clock-crossing checks pass (run "New clock tree, signed off").
 - Power. Under load at TT the standard cells take 59.79 mW and the Clock
   group 16.99 mW, against the clock work's aims of 57.0 mW and 14.0 mW.
-- Not released. The layout is signed off on a development build; a fresh
-  clone built from an empty folder with `make signoff` and `signoff run
-  --release` has not been run at `cb1e5a5`, and that build would run the
+- Not released. The layout is signed off on a development build, where
+  `--release` passed as well; a fresh clone built from an empty folder with
+  `make signoff` and `signoff run --release` has not been run at `cb1e5a5`, and that build would run the
   first `eco` round again (the development build kept the first round's
   database from `16dca6b`, whose commands are the same). The integration
   notes still describe release 1.1.
